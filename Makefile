@@ -4,9 +4,9 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := er_channel blansko_er
 
-.PHONY: all ci bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad clean
+.PHONY: all ci signoff signoff-er_channel signoff-blansko_er bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad clean
 
-all: place-er_channel views-er_channel place-blansko_er
+all: finish-er_channel final-views-er_channel finish-blansko_er
 
 include flow/flow.mk
 include model/model.mk
@@ -15,10 +15,10 @@ include model/model.mk
 bench: bench-channel bench-top
 
 bench-top:
-	$(SIGNOFF) run signoff/blansko_er.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/blansko_er.function
+	$(SIGNOFF) run signoff/blansko_er.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/blansko_er.function
 
 bench-channel:
-	$(SIGNOFF) run signoff/er_channel.toml --only lock,design,bench -j $(THREADS) --out build/signoff/er_channel.function
+	$(SIGNOFF) run signoff/er_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/er_channel.function
 
 # constraints and taps before routing: the partition as CI places it, the top
 # from its netlist
@@ -28,7 +28,8 @@ early-channel: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
 	$(SIGNOFF) run signoff/er_channel.toml --early build/er_channel/3_1_global_place.odb -j $(THREADS) --out build/signoff/er_channel.early
 
 early-top: $(FLOW_BUILD)/blansko_er/synth.v
-	$(SIGNOFF) run signoff/blansko_er.toml --early build/blansko_er/synth.v -j $(THREADS) --out build/signoff/blansko_er.early
+	$(SIGNOFF) run signoff/blansko_er.toml --early build/blansko_er/synth.v -D channel_views=build/er_channel/placed_views \
+	  -j $(THREADS) --out build/signoff/blansko_er.early
 
 # floorplan and scan targets on the partition as CI places it
 check-floorplan-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
@@ -39,6 +40,16 @@ reset-sim:
 	bash scripts/reset_sim.sh
 
 ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad
+
+# Sign-off: both levels to GDS, the command on each, and our own checks.
+# Each level's run writes to its own folder.
+signoff: signoff-er_channel signoff-blansko_er scan-sim reset-sim
+
+signoff-er_channel: finish-er_channel
+	$(SIGNOFF) run signoff/er_channel.toml -j $(THREADS) --out build/signoff/er_channel
+
+signoff-blansko_er: finish-blansko_er final-views-er_channel
+	$(SIGNOFF) run signoff/blansko_er.toml -j $(THREADS) --out build/signoff/blansko_er
 
 clean:
 	rm -rf build/er_channel build/blansko_er build/signoff

@@ -6,13 +6,18 @@ if {![info exists ::env(MODE)] || $::env(MODE) ni {full half shift}} {
 set top_mode $::env(MODE)
 source /opt/signoff/sdc.tcl
 
-# Yosys flattens with '.' between levels and a hierarchical database keeps '/', so
-# we look a leaf pin up in either form and stop if neither exists.
+# Yosys flattens with '.' between levels and a hierarchical database keeps '/'.
+# The top's netlist read with the partition's own keeps '/' at the partition
+# and '.' inside it. We look a leaf pin up in each form and stop if none exists.
 proc leaf_pin {path} {
+    set levels [split [file dirname $path] /]
+    set port [file tail $path]
     set pins [get_pins -quiet $path]
     if {![llength $pins]} {
-        set dotted "[string map {/ .} [file dirname $path]]/[file tail $path]"
-        set pins [get_pins -quiet $dotted]
+        set pins [get_pins -quiet "[join $levels .]/$port"]
+    }
+    if {![llength $pins] && [llength $levels] > 2} {
+        set pins [get_pins -quiet "[lindex $levels 0]/[join [lrange $levels 1 end] .]/$port"]
     }
     if {![llength $pins]} {
         error "leaf_pin: no pin $path"

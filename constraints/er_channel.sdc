@@ -91,6 +91,10 @@ if {$channel_mode eq "full" && !$views} {
     # The half-rate gate's enable register stays low at full rate.
     set_case_analysis 0 [leaf_pin u_rate_gate_half/u_icg/ENA]
 }
+if {$views} {
+    # The views give the full-rate clock paths only, so the half-rate gate stays shut.
+    set_case_analysis 0 [leaf_pin u_rate_gate_half/u_icg/ENA]
+}
 if {$channel_mode eq "half"} {
     # At half rate the switch sequence has closed the full-rate gate for good.
     set_case_analysis 0 [leaf_pin u_rate_gate_full/u_icg/ENA]

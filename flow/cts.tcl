@@ -23,6 +23,7 @@ if {$repair_mode ne ""} {
     set ::clock_tree_built 1
     read_mode_sdc $repair_mode
     if {$design eq "er_channel"} {
+        set_false_path -to [get_ports {so_* tx_clk}]
         set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor}]
     }
     estimate_parasitics -placement
@@ -224,7 +225,7 @@ if {$design eq "er_channel"} {
     set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor}]
 }
 
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_with_test_pins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement

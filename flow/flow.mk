@@ -60,11 +60,15 @@ LEVEL_SETTINGS_er_channel := CORE_UTILIZATION=58 ASPECT=2 MAX_ROUTING_LAYER=M6 M
 
 RTL_blansko_er ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(FLOW_ROOT)/rtl/lib/*.v))
 SDC_blansko_er ?= $(FLOW_ROOT)/constraints/blansko_er.sdc
+# The top is synthesized against the placed partition's view, and placed and
+# routed with the routed partition's views.
+MACRO_LIBS_SYNTH_er_channel := $(SRAM_LIB)
+MACRO_LIBS_SYNTH_blansko_er := $(SRAM_LIB) $(FLOW_BUILD)/er_channel/placed_views/er_channel_SS.lib
 MACRO_LEFS_blansko_er := $(SRAM_LEF) $(FLOW_BUILD)/er_channel/er_channel.lef
 MACRO_LIBS_SS_blansko_er := $(SRAM_LIB) $(FLOW_BUILD)/er_channel/er_channel_SS.lib
 MACRO_LIBS_FF_blansko_er := $(SRAM_LIB) $(FLOW_BUILD)/er_channel/er_channel_FF.lib
 MACRO_LIBS_TT_blansko_er := $(SRAM_LIB) $(FLOW_BUILD)/er_channel/er_channel_TT.lib
-LEVEL_SETTINGS_blansko_er := DIE_WIDTH=252 DIE_HEIGHT=165.24 CORE_UTILIZATION=0 ASPECT=0 \
+LEVEL_SETTINGS_blansko_er := DIE_WIDTH=252 DIE_HEIGHT=177.12 CORE_UTILIZATION=0 ASPECT=0 \
   MAX_ROUTING_LAYER=M7 MAX_SUPPLY_LAYER=M7 SCAN_CHAINS=12
 
 # what every stage script of a level sees; the thread count stays out of the stamps
@@ -109,14 +113,14 @@ $(FLOW_BUILD)/$(1)/lib/.unpacked:
 	@touch $$@
 
 $(FLOW_BUILD)/$(1)/.synth.stamp: FORCE
-	$$(call content_stamp,$(RTL_$(1)) $(FLOW_DIR)/synth.tcl $(MACRO_LIBS_SS_$(1)),$(1) $(VT_LIST) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) RTL=$(RTL_$(1)))
+	$$(call content_stamp,$(RTL_$(1)) $(FLOW_DIR)/synth.tcl $(MACRO_LIBS_SYNTH_$(1)),$(1) $(VT_LIST) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) RTL=$(RTL_$(1)))
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/.synth.stamp $(FLOW_BUILD)/$(1)/lib/.unpacked
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/synth.log,$(1),\
 	  $(call level_env,$(1)) RTL_FILES='$(RTL_$(1))' \
 	  SYNTH_LIBS='$(call std_libs,$(1),SS)' \
 	  SYNTH_DFF_LIB='$(FLOW_BUILD)/$(1)/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib' \
-	  MACRO_LIBS='$(MACRO_LIBS_SS_$(1))' $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	  MACRO_LIBS='$(MACRO_LIBS_SYNTH_$(1))' $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 $(FLOW_BUILD)/$(1)/.floorplan.stamp: FORCE $(FLOW_BUILD)/$(1)/synth.v
 	$$(call content_stamp,$(FLOW_BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/common.tcl \
@@ -182,14 +186,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 include $(FLOW_DIR)/scan.mk
 
 # the top reads the partition's views
-$(FLOW_BUILD)/blansko_er/.synth.stamp: $(FLOW_BUILD)/er_channel/er_channel_SS.lib
-$(FLOW_BUILD)/blansko_er/.floorplan.stamp: $(FLOW_BUILD)/er_channel/er_channel_SS.lib
+$(FLOW_BUILD)/blansko_er/.synth.stamp: $(FLOW_BUILD)/er_channel/placed_views/er_channel_SS.lib
+$(FLOW_BUILD)/blansko_er/.floorplan.stamp: $(FLOW_BUILD)/er_channel/final_views.txt
 
 $(FLOW_BUILD)/er_channel/.views.stamp: FORCE $(FLOW_BUILD)/er_channel/3_place.odb
 	$(call content_stamp,$(FLOW_BUILD)/er_channel/3_place.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $(SDC_er_channel),$(call level_settings,er_channel))
 
 # one corner a session, so that the fast view keeps its own clock-to-output
-$(FLOW_BUILD)/er_channel/er_channel_SS.lib: $(FLOW_BUILD)/er_channel/.views.stamp
+$(FLOW_BUILD)/er_channel/placed_views/er_channel_SS.lib: $(FLOW_BUILD)/er_channel/.views.stamp
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/views_SS.log,er_channel,\
 	  $(call level_env,er_channel) CORNER=SS $(openroad_cmd) $(FLOW_DIR)/views.tcl)
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/views_FF.log,er_channel,\
@@ -197,7 +201,7 @@ $(FLOW_BUILD)/er_channel/er_channel_SS.lib: $(FLOW_BUILD)/er_channel/.views.stam
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/views_TT.log,er_channel,\
 	  $(call level_env,er_channel) CORNER=TT $(openroad_cmd) $(FLOW_DIR)/views.tcl)
 
-views-er_channel: $(FLOW_BUILD)/er_channel/er_channel_SS.lib
+views-er_channel: $(FLOW_BUILD)/er_channel/placed_views/er_channel_SS.lib
 
 # CI: the partition through global placement, then the gate in every mode
 ci-flow: $(FLOW_BUILD)/er_channel/3_1_global_place.odb

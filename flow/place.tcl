@@ -7,8 +7,43 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# port buffers
+# buffer_ports skips inputs under case analysis. We free scan_en and
+# test_mode so that they get their buffers, and hold scan_clk, which is no
+# clock in full mode, so that it gets none.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_clk]
+
+# A port wired only to hardened blocks keeps its straight wire, since the
+# block buffers the pin itself and the seam passes the top without a cell.
+set block_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set to_blocks 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set to_blocks 0
+            break
+        }
+    }
+    if {$to_blocks} {
+        $net setDoNotTouch 1
+        lappend block_nets $net
+    }
+}
+puts "[llength $block_nets] ports reach only hardened blocks"
+buffer_ports -inputs
+foreach net $block_nets {
+    $net setDoNotTouch 0
+}
+
+unset_case_analysis [get_ports scan_clk]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_with_test_pins
 
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement

@@ -17,12 +17,15 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 SEAM_LEAF_CELL := BUFx16f_ASAP7_75t_SL
 FORWARD_DELAY_CELL := HB1xp67_ASAP7_75t_R
 HOLD_MARGIN ?= 10
+# Half and shift get their hold repair on the tree only, and keep more margin
+# for routing, where the repair sees full mode alone.
+MODE_HOLD_MARGIN ?= 25
 
 # detailed routing keeps its own thread count, whatever NUM_THREADS says
 ROUTE_THREADS := 8
 
 ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) \
-  HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS='$(FILL_CELLS)'
+  HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) FILL_CELLS='$(FILL_CELLS)'
 
 route_env = $(call level_env,$(1)) $(ROUTE_SETTINGS)
 route_settings = $(call level_settings,$(1)) $(ROUTE_SETTINGS)
@@ -44,7 +47,8 @@ $(FLOW_BUILD)/$(1)/.cts.stamp: FORCE $(FLOW_BUILD)/$(1)/3_place.odb
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/.cts.stamp
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts.log,$(1),$(call route_env,$(1)) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
-	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_shift.log,$(1),$(call route_env,$(1)) REPAIR_MODE=shift $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_half.log,$(1),$(call route_env,$(1)) REPAIR_MODE=half HOLD_MARGIN=$(MODE_HOLD_MARGIN) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_shift.log,$(1),$(call route_env,$(1)) REPAIR_MODE=shift HOLD_MARGIN=$(MODE_HOLD_MARGIN) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 
 # global and detailed route
 $(FLOW_BUILD)/$(1)/.route.stamp: FORCE $(FLOW_BUILD)/$(1)/4_cts.odb
@@ -85,15 +89,18 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
 # session, so that the fast view keeps its own clock-to-output
 $(FLOW_BUILD)/er_channel/.final_views.stamp: FORCE $(FLOW_BUILD)/er_channel/final.odb
 	$(call content_stamp,$(FLOW_BUILD)/er_channel/final.odb $(FLOW_BUILD)/er_channel/final.spef \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/finish.tcl $(SDC_er_channel),$(call route_settings,er_channel))
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/forward_clock_arc.py $(SDC_er_channel),$(call route_settings,er_channel))
 
 $(FLOW_BUILD)/er_channel/final_views.txt: $(FLOW_BUILD)/er_channel/.final_views.stamp
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/final_views_SS.log,er_channel,\
-	  $(call route_env,er_channel) CORNER=SS $(openroad_cmd) $(FLOW_DIR)/finish.tcl)
+	  $(call route_env,er_channel) CORNER=SS $(openroad_cmd) $(FLOW_DIR)/finish.tcl && \
+	  python3 $(FLOW_DIR)/forward_clock_arc.py $(FLOW_BUILD)/er_channel/er_channel_SS.lib tx_clk core_clk)
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/final_views_FF.log,er_channel,\
-	  $(call route_env,er_channel) CORNER=FF $(openroad_cmd) $(FLOW_DIR)/finish.tcl)
+	  $(call route_env,er_channel) CORNER=FF $(openroad_cmd) $(FLOW_DIR)/finish.tcl && \
+	  python3 $(FLOW_DIR)/forward_clock_arc.py $(FLOW_BUILD)/er_channel/er_channel_FF.lib tx_clk core_clk)
 	$(call run_logged,$(FLOW_BUILD)/er_channel/logs/final_views_TT.log,er_channel,\
-	  $(call route_env,er_channel) CORNER=TT $(openroad_cmd) $(FLOW_DIR)/finish.tcl)
+	  $(call route_env,er_channel) CORNER=TT $(openroad_cmd) $(FLOW_DIR)/finish.tcl && \
+	  python3 $(FLOW_DIR)/forward_clock_arc.py $(FLOW_BUILD)/er_channel/er_channel_TT.lib tx_clk core_clk)
 	@cd $(FLOW_BUILD)/er_channel && sha256sum er_channel.lef er_channel_SS.lib er_channel_FF.lib er_channel_TT.lib > $@
 
 final-views-er_channel: $(FLOW_BUILD)/er_channel/final_views.txt

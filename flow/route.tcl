@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 
 # repair on global-route parasitics
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_with_test_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/5_1_congestion_design.rpt

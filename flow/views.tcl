@@ -1,4 +1,4 @@
-# Partition views for the top: abstract LEF and a timing model of one corner
+# Placed partition views for early work at the top: abstract LEF and a timing model of one corner
 source $::env(FLOW_DIR)/common.tcl
 
 set corner $::env(CORNER)
@@ -16,7 +16,9 @@ rename set_driving_cell_kept set_driving_cell
 set_placement_rc
 estimate_parasitics -placement
 
-set lib_file $level_dir/${design}_$corner.lib
+set views_dir $level_dir/placed_views
+file mkdir $views_dir
+set lib_file $views_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $lib_file
 
 # Before the partition has a clock tree its clock nets are unbuffered, and
@@ -52,5 +54,5 @@ if {$::env(VIEW_CLOCKS) eq "ideal"} {
     puts "dropped $dropped clock tree arcs from $lib_file"
 }
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }

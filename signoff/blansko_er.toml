@@ -40,7 +40,7 @@ model = ["model/fakeregfile_128x64.v"]
 # the channel partition, placed four times
 [[macro]]
 name = "er_channel"
-lef = "build/er_channel/er_channel.lef"
+lef = "$channel_views/er_channel.lef"
 gds = "build/er_channel/final.gds"
 lib = { SS = "$channel_views/er_channel_SS.lib", TT = "$channel_views/er_channel_TT.lib", FF = "$channel_views/er_channel_FF.lib" }
 
