@@ -9,6 +9,7 @@ LEVELS := er_channel blansko_er
 all: finish-er_channel final-views-er_channel finish-blansko_er
 
 include flow/flow.mk
+include scripts/reports.mk
 include model/model.mk
 
 # function checks on the RTL; each level writes to its own folder
@@ -43,7 +44,7 @@ ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-
 
 # Sign-off: both levels to GDS, the command on each, and our own checks.
 # Each level's run writes to its own folder.
-signoff: signoff-er_channel signoff-blansko_er scan-sim reset-sim
+signoff: signoff-er_channel signoff-blansko_er flat-timing clock-report layout-figures test-reports scan-sim reset-sim
 
 signoff-er_channel: finish-er_channel
 	$(SIGNOFF) run signoff/er_channel.toml -j $(THREADS) --out build/signoff/er_channel

@@ -29,7 +29,8 @@ proc leaf_pin {path} {
 # as the hardened er_channel, whose Liberty hides the rate mux. In the second
 # case the channel clocks are defined on the block's pins.
 set channels {0 1 2 3}
-set flat [llength [concat [get_pins -quiet u_ch0/u_rate_or/u_or/Y] [get_pins -quiet u_ch0.u_rate_or.u_or/Y]]]
+set flat [llength [concat [get_pins -quiet u_ch0/u_rate_or/u_or/Y] [get_pins -quiet u_ch0.u_rate_or.u_or/Y] \
+    [get_pins -quiet u_ch0/u_rate_or.u_or/Y]]]
 
 # periods
 set core_period 1000

@@ -537,7 +537,7 @@ M1 to M6 and the supply pins are M6 straps.
 
 The top places the four partitions flush with its north edge, west to east,
 with 12 um channels, so that every seam pin of the top lies directly above its
-partition pin. Below them a band of about 60 um holds the queues and the switch.
+partition pin. Below them a band of about 69 um holds the queues and the switch.
 Partition ``n``'s injection SRAM (mirrored) and ejection SRAM stand upright in
 its column with their pins facing the column's centre, its arbiter and
 crossbar output between them, and its mesh port pins below. The crossbar
@@ -548,12 +548,18 @@ vertical, so no east-west top wire can cross a partition.
 A cut through an inner SRAM column carries about 880 east-west wires (528
 crossbar, 288 pass-through, about 60 requests and grants). The upright SRAMs
 block M1 to M4 over 33.6 um, so a 60 um band gives about 550 M4 and 790 M6
-tracks, a use of about 66%. The die is then about 252 x 165 um.
+tracks, a use of about 66%. That was too tight. With a band of 58.3 um the
+first global route overflowed on 261 edges around the inner SRAM columns, where
+the crossbar's inputs and outputs meet, and lost 160 ps to detours on the
+crossbar paths (run g01). We raised the band to 69.1 um, a multiple of the
+2.16 um grid that keeps the partitions' pins on the top's tracks. The same
+route then overflowed on 6 edges and the crossbar paths missed by 22 ps before
+repair (run g02).
 
 As built, the partition is 54.0 x 108.0 um (core 51.84 x 105.84 um) at 58.6%
-after the scan swap, and the top is 256.6 x 166.3 um, a little wider than
-planned because the partitions came out 54 um wide. The pin orders are
-committed in ``flow/pins``.
+after the scan swap, and the top is 256.6 x 177.1 um, a little wider than
+planned because the partitions came out 54 um wide, and taller for the band.
+The pin orders are committed in ``flow/pins``.
 
 Size
 ----

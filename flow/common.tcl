@@ -64,6 +64,37 @@ proc repair_design_with_test_pins {} {
     set_case_analysis $held $test_pins
 }
 
+# A top port wired only to hardened blocks keeps its straight wire, since the
+# seam passes the top without a cell and the block buffers its own pins.
+proc block_port_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set to_blocks 1
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                set to_blocks 0
+                break
+            }
+        }
+        if {$to_blocks} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc hold_block_port_nets {} {
+    set nets [block_port_nets]
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    puts "[llength $nets] port nets reach only hardened blocks and are kept"
+}
+
 proc load_checkpoint {odb {corner SS} {mode full}} {
     read_db $odb
     read_libs $corner

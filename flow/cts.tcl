@@ -19,6 +19,8 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set start [clock seconds]
 
+hold_block_port_nets
+
 if {$repair_mode ne ""} {
     set ::clock_tree_built 1
     read_mode_sdc $repair_mode
@@ -53,6 +55,38 @@ proc move_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
     $iterm connect $net
+}
+
+# clock path cells in SLVT
+# The muxes, gates and divider ahead of the trees come from synthesis in RVT
+# at 20 to 90 ps each, which put the transmit tree at half rate over its
+# 420 ps from the pin. Their SLVT twins take about a third less.
+if {$design eq "er_channel"} {
+    set clock_cells {}
+    foreach name {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_ring_mux.u_mux u_rate_gate_full.u_icg
+                  u_rate_gate_half.u_icg u_rate_or.u_or u_tx_test_mux.u_mux} {
+        lappend clock_cells [inst_named $name]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match "u_divider.*" [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend clock_cells $inst
+        }
+    }
+    set divided [[[inst_named u_rate_gate_half.u_icg] findITerm CLK] getNet]
+    foreach iterm [$divided getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend clock_cells [$iterm getInst]
+        }
+    }
+    foreach inst $clock_cells {
+        set name [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+        set faster [[ord::get_db] findMaster $name]
+        if {$faster eq "NULL"} {
+            error "no master $name for [$inst getName]"
+        }
+        $inst swapMaster $faster
+    }
+    puts "[llength $clock_cells] clock path cells in SLVT"
 }
 
 # seam leaf

@@ -105,11 +105,15 @@ endef
 openroad_cmd = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 define level_rules
+# The clock gate's arc holds a condition under which OpenSTA passes no rising
+# edge while the enable is held at 1, which leaves the gated registers and a
+# divided clock's source latency untimed. The run-time copies drop it.
 $(FLOW_BUILD)/$(1)/lib/.unpacked:
 	@mkdir -p $$(@D)
 	@for stem in $(call std_lib_stems,SS) $(call std_lib_stems,FF) $(call std_lib_stems,TT); do \
 	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$$$stem.lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$$$stem.lib.gz > $$(@D)/$$$$stem.lib; \
 	  else cp $(PLATFORM_DIR)/lib/NLDM/$$$$stem.lib $$(@D)/$$$$stem.lib; fi || exit 1; done
+	@sed -i '/when : "(ENA) + (!ENA \* SE)";/d' $$(@D)/asap7sc7p5t_SEQ_*.lib
 	@touch $$@
 
 $(FLOW_BUILD)/$(1)/.synth.stamp: FORCE

@@ -15,31 +15,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports scan_clk]
 
-# A port wired only to hardened blocks keeps its straight wire, since the
-# block buffers the pin itself and the seam passes the top without a cell.
-set block_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set to_blocks 1
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set to_blocks 0
-            break
-        }
-    }
-    if {$to_blocks} {
-        $net setDoNotTouch 1
-        lappend block_nets $net
-    }
-}
-puts "[llength $block_nets] ports reach only hardened blocks"
+hold_block_port_nets
 buffer_ports -inputs
-foreach net $block_nets {
-    $net setDoNotTouch 0
-}
 
 unset_case_analysis [get_ports scan_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]

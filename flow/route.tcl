@@ -21,6 +21,7 @@ if {$design eq "er_channel"} {
 set_placement_rc
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
+hold_block_port_nets
 set start [clock seconds]
 
 # global route

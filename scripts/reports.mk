@@ -1,0 +1,111 @@
+# Flat timing, clock trees and layout figures of the final layouts, with their tests
+
+STA ?= sta
+TCLSH ?= tclsh
+REPORTS_DIR := $(FLOW_BUILD)/reports
+REPORTS_WORK := $(FLOW_BUILD)/reports_work
+REPORT_SCRIPTS := $(FLOW_ROOT)/scripts
+
+FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/blansko_er/final.v
+FLAT_TOP_SPEF ?= $(FLOW_BUILD)/blansko_er/final.spef
+FLAT_PARTITION_NETLIST ?= $(FLOW_BUILD)/er_channel/final.v
+FLAT_PARTITION_SPEF ?= $(FLOW_BUILD)/er_channel/final.spef
+FLAT_SDC ?= $(FLOW_ROOT)/constraints/blansko_er.sdc
+FLAT_MODES := full half shift
+FLAT_CORNERS := SS FF
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_SDC)
+
+# the flow's run-time Liberty copies, whose clock gates pass a held enable
+flat_libs = $(call std_libs,er_channel,$(1))
+
+
+flat_env = LIBS_SS='$(call flat_libs,SS)' LIBS_FF='$(call flat_libs,FF)' SRAM_LIB='$(SRAM_LIB)' \
+  FLAT_TOP=blansko_er FLAT_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)' \
+  TOP_SPEF='$(FLAT_TOP_SPEF)' PARTITION_SPEF='$(FLAT_PARTITION_SPEF)' PARTITIONS='u_ch0 u_ch1 u_ch2 u_ch3' \
+  SDC_FILE='$(FLAT_SDC)'
+
+# Each mode's slow and fast sessions run side by side on two threads each.
+# $(1) script, $(2) fragment folder, $(3) extra settings
+define flat_sessions
+	@rm -rf $(2) && mkdir -p $(2)/logs
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    ( start=$$(date +%s); \
+	      $(flat_env) $(3) CORNER=$$corner MODE=$$mode $(STA) -no_init -no_splash -threads 2 -exit $(1) \
+	        > $(2)/logs/$${mode}_$$corner.log 2>&1; status=$$?; \
+	      echo "$$(basename $(1) .tcl) $$mode $$corner: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status ) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; pids=; \
+	  if [ $$failed -ne 0 ]; then grep -h 'ERROR' $(2)/logs/$${mode}_*.log; echo "FAILED: see $(2)/logs"; exit 1; fi; \
+	done
+endef
+
+# flat timing
+$(REPORTS_DIR)/flat_timing.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl
+	$(call flat_sessions,$(REPORT_SCRIPTS)/flat_timing.tcl,$(REPORTS_WORK)/flat,FLAT_OUT=$(REPORTS_WORK)/flat)
+	@FLAT_COLLECT=1 FLAT_OUT=$(REPORTS_WORK)/flat FLAT_REPORT=$@ FLAT_TOP=blansko_er \
+	  FLAT_MODES='$(FLAT_MODES)' FLAT_CORNERS='$(FLAT_CORNERS)' $(TCLSH) $(REPORT_SCRIPTS)/flat_timing.tcl
+	@cat $@
+
+# clock trees
+$(REPORTS_DIR)/clock_report.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl $(REPORT_SCRIPTS)/clock_report.tcl
+	$(call flat_sessions,$(REPORT_SCRIPTS)/clock_report.tcl,$(REPORTS_WORK)/clock,CLOCK_OUT=$(REPORTS_WORK)/clock)
+	@CLOCK_COLLECT=1 CLOCK_OUT=$(REPORTS_WORK)/clock CLOCK_REPORT=$@ FLAT_TOP=blansko_er \
+	  CLOCK_MODES='$(FLAT_MODES)' CLOCK_CORNERS='$(FLAT_CORNERS)' $(TCLSH) $(REPORT_SCRIPTS)/clock_report.tcl
+	@cat $@
+
+# layout figures
+LAYOUT_LEVELS := er_channel blansko_er
+
+$(REPORTS_DIR)/layout_figures.txt: $(foreach level,$(LAYOUT_LEVELS),$(FLOW_BUILD)/$(level)/final.odb) $(REPORT_SCRIPTS)/layout_figures.tcl
+	@rm -rf $(REPORTS_WORK)/layout && mkdir -p $(REPORTS_WORK)/layout
+	@for level in $(LAYOUT_LEVELS); do \
+	  LEVEL_NAME=$$level LAYOUT_ODB=$(FLOW_BUILD)/$$level/final.odb LAYOUT_OUT=$(REPORTS_WORK)/layout \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit $(REPORT_SCRIPTS)/layout_figures.tcl \
+	    > $(REPORTS_WORK)/layout/$$level.log 2>&1 || { tail -n 5 $(REPORTS_WORK)/layout/$$level.log; exit 1; }; \
+	done
+	@LAYOUT_COLLECT=1 LAYOUT_OUT=$(REPORTS_WORK)/layout LAYOUT_REPORT=$@ LAYOUT_LEVELS='$(LAYOUT_LEVELS)' \
+	  $(TCLSH) $(REPORT_SCRIPTS)/layout_figures.tcl
+	@cat $@
+
+flat-timing: $(REPORTS_DIR)/flat_timing.txt
+clock-report: $(REPORTS_DIR)/clock_report.txt
+layout-figures: $(REPORTS_DIR)/layout_figures.txt
+
+# Each script must stop with its own message on a bad input.
+# $(1) test name, $(2) log, $(3) expected message
+define expect_failure
+if [ $$status -eq 0 ]; then echo "FAIL $(1): the script passed a bad input"; exit 1; fi; \
+	if grep -q '$(3)' $(2); then echo "PASS $(1): $$(grep -m1 '$(3)' $(2))"; \
+	else tail -n 5 $(2); echo "FAIL $(1): exit $$status without the expected message"; exit 1; fi
+endef
+
+# the top's netlist with one partition left out
+test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_SDC) $(FLOW_BUILD)/er_channel/lib/.unpacked
+	@mkdir -p $(REPORTS_WORK)/tests
+	@sed -f $(FLOW_ROOT)/tests/cases/flat_timing_partition_left_out.sed $(FLAT_TOP_NETLIST) > $(REPORTS_WORK)/tests/partition_left_out.v
+	@$(flat_env) FLAT_NETLISTS='$(REPORTS_WORK)/tests/partition_left_out.v $(FLAT_PARTITION_NETLIST)' \
+	  CORNER=SS MODE=full FLAT_OUT=$(REPORTS_WORK)/tests/flat $(STA) -no_init -no_splash -threads 2 -exit \
+	  $(REPORT_SCRIPTS)/flat_timing.tcl > $(REPORTS_WORK)/tests/flat_timing.log 2>&1; status=$$?; \
+	  $(call expect_failure,flat_timing partition left out,$(REPORTS_WORK)/tests/flat_timing.log,partition instance u_ch2 is not in the netlist)
+
+# a partition SPEF that is not there
+test-clock-report: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_SDC)
+	@mkdir -p $(REPORTS_WORK)/tests
+	@env $(flat_env) $$(cat $(FLOW_ROOT)/tests/cases/clock_report_missing_spef.env) CORNER=SS MODE=full \
+	  CLOCK_OUT=$(REPORTS_WORK)/tests/clock $(STA) -no_init -no_splash -threads 2 -exit \
+	  $(REPORT_SCRIPTS)/clock_report.tcl > $(REPORTS_WORK)/tests/clock_report.log 2>&1; status=$$?; \
+	  $(call expect_failure,clock_report missing SPEF,$(REPORTS_WORK)/tests/clock_report.log,partition SPEF .*no_such_extraction.spef is missing)
+
+# the partition's database given as the top's
+test-layout-figures: $(FLOW_BUILD)/er_channel/final.odb
+	@mkdir -p $(REPORTS_WORK)/tests
+	@env $$(cat $(FLOW_ROOT)/tests/cases/layout_figures_wrong_level.env) LAYOUT_OUT=$(REPORTS_WORK)/tests/layout \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit $(REPORT_SCRIPTS)/layout_figures.tcl \
+	  > $(REPORTS_WORK)/tests/layout_figures.log 2>&1; status=$$?; \
+	  $(call expect_failure,layout_figures wrong level,$(REPORTS_WORK)/tests/layout_figures.log,holds er_channel. not blansko_er)
+
+test-reports: test-flat-timing test-clock-report test-layout-figures
+
+.PHONY: flat-timing clock-report layout-figures test-flat-timing test-clock-report test-layout-figures test-reports
