@@ -4,7 +4,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := er_channel blansko_er
 
-.PHONY: all ci signoff signoff-er_channel signoff-blansko_er bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad clean
+.PHONY: all ci mutant-proof signoff signoff-er_channel signoff-blansko_er bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad clean
 
 all: finish-er_channel final-views-er_channel finish-blansko_er
 
@@ -40,7 +40,17 @@ check-floorplan-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
 reset-sim:
 	bash scripts/reset_sim.sh
 
-ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad
+ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof
+
+# The top's surviving mutant (completing held at 0 while idle) is proved to
+# change no output of its module; the same proof must fail on held at 1.
+mutant-proof:
+	bash tests/proofs/receive_input_mutant.sh tests/cases/receive_input_completing_stuck0.patch build/proofs/stuck0 > build/proofs_stuck0.log 2>&1 || { tail -n 5 build/proofs_stuck0.log; exit 1; }
+	grep -h "PROVED EQUAL" build/proofs_stuck0.log
+	if bash tests/proofs/receive_input_mutant.sh tests/cases/receive_input_completing_stuck1.patch build/proofs/stuck1 > build/proofs_stuck1.log 2>&1; then \
+	    echo "the proof passed a mutant that changes an output"; exit 1; \
+	fi
+	grep -h "DIFFERS" build/proofs_stuck1.log
 
 # Sign-off: both levels to GDS, the command on each, and our own checks.
 # Each level's run writes to its own folder.

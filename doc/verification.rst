@@ -20,9 +20,17 @@ leave consecutively. Every run also checks, in every cycle:
 * that our transmitter stops within one ``rx_clkN`` and three ``tx_clkN``
   cycles of ``siN_stop``;
 * every high and low phase of every ``tx_clkN`` (at least 450 ps), and
-  ``soN_stop`` high around each pause of it;
+  ``soN_stop`` high around each pause of it and for three cycles of the new
+  ``tx_clkN`` after it;
 * ``moP_flit`` held while not taken, ``miP_ready`` low in reset;
 * ``pt_out`` against ``pt_in`` two cycles earlier, and each ring frame.
+
+While the chains shift, register state is undefined until the next reset, so
+the ring host, the far links and the mesh ports judge nothing then. The levels
+of ``soN_valid``, ``soN_stop`` and ``tx_clkN`` in test mode stay checked
+throughout. The cases ``tests/cases/regs_valid_in_shift.patch``,
+``rate_restart_short.patch`` and ``rx_scan_clock_inverted.patch`` each make a
+run fail.
 
 Runs
 ----
@@ -53,7 +61,9 @@ Run                What it checks
 ``starve``         an entering packet behind a through stream at a half-rate
                    output; one-flit packet rates
 ``regs``           every register of every node, unmapped addresses, frames
-                   beyond the last node, then test mode with ``scan_clk``
+                   beyond the last node, then test mode: one head captured on
+                   ``scan_clk`` from si0 to mo0, a shift, and a return to
+                   functional mode through a reset of every domain
 =================  =================================================================
 
 Results

@@ -45,8 +45,14 @@ module blansko_er_tb;
     wire         mo_valid [4];
     logic        mo_ready [4];
 
+    // tester on channel 0's seam inputs in test mode
+    bit          tester_on = 1'b0;
+    logic        tester_valid = 1'b0;
+    flit_t       tester_flit = '0;
+
     blansko_er dut (
-        .si0_data(si_data[0]), .si0_valid(si_valid[0]), .si0_head(si_head[0]), .si0_tail(si_tail[0]), .si0_stop(si_stop[0]),
+        .si0_data(tester_on ? tester_flit.data : si_data[0]), .si0_valid(tester_on ? tester_valid : si_valid[0]),
+        .si0_head(tester_on ? tester_flit.head : si_head[0]), .si0_tail(tester_on ? tester_flit.tail : si_tail[0]), .si0_stop(si_stop[0]),
         .si1_data(si_data[1]), .si1_valid(si_valid[1]), .si1_head(si_head[1]), .si1_tail(si_tail[1]), .si1_stop(si_stop[1]),
         .si2_data(si_data[2]), .si2_valid(si_valid[2]), .si2_head(si_head[2]), .si2_tail(si_tail[2]), .si2_stop(si_stop[2]),
         .si3_data(si_data[3]), .si3_valid(si_valid[3]), .si3_head(si_head[3]), .si3_tail(si_tail[3]), .si3_stop(si_stop[3]),
@@ -98,7 +104,6 @@ module blansko_er_tb;
     real    watchdog_ns = 60000.0;
     longint core_cycles = 0;
     bit     clocks_started = 1'b0;
-    bit     scan_running = 1'b0;
     real    rx_phase_ns [4] = '{0.21, 0.47, 0.73, 0.09};
     int     rate_register [4] = '{0, 0, 0, 0};
     int     rate_generation [4] = '{0, 0, 0, 0};
@@ -1350,9 +1355,82 @@ module blansko_er_tb;
         check_quiet();
     endtask
 
+    // In test mode every domain runs on the rising edge of scan_clk, so a head that the
+    // tester presents just after one edge is captured at the next. The latency table then
+    // puts it on mo0_flit at the tenth edge, or the eleventh with the synchronizer phase.
+    task automatic scan_capture();
+        flit_queue_t packet;
+        logic [65:0] expected;
+        int          edges;
+        packet = make_packet(0, 1, 0, 0, 0);
+        expected = {1'b1, 1'b1, packet[0].data};
+        @(posedge scan_clk);
+        #1.0;
+        tester_flit = packet[0];
+        tester_valid = 1'b1;
+        tester_on = 1'b1;
+        edges = 0;
+        while (!mo_valid[0] && edges < 16) begin
+            @(posedge scan_clk);
+            #1.0;
+            tester_valid = 1'b0;
+            edges++;
+        end
+        tester_on = 1'b0;
+        if (edges < 10 || edges > 11 || mo_flit[0] !== expected)
+            bench_fail($sformatf("test mode: head on si0 reached mo0 at scan_clk edge %0d as %s, expected edge 10 or 11 as %s",
+                                 edges, flit_text(mo_flit[0]), flit_text(expected)));
+    endtask
+
+    // We leave test mode with every domain in reset, as after power-up. The resets
+    // act on scan_clk first, so the seam outputs are already reset when test_mode drops.
+    task automatic scan_exit();
+        scoreboard.core_reset_assert();
+        core_in_reset = 1'b1;
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        u_ring.listening = 1'b0;
+        for (int n = 0; n < 4; n++) begin
+            rx_in_reset[n] = 1'b1;
+            rx_rst_n[n] = 1'b0;
+            rate_generation[n]++;
+        end
+        #40.0;
+        test_mode_settled = 1'b0;
+        test_mode = 1'b0;
+        test_mode_on = 1'b0;
+        core_reset_settled = 1'b1;
+        for (int n = 0; n < 4; n++) rx_reset_settled[n] = 1'b1;
+        #170.0;
+
+        // release as at start-up
+        core_reset_settled = 1'b0;
+        for (int n = 0; n < 4; n++) begin
+            rx_reset_settled[n] = 1'b0;
+            rate_register[n] = 0;
+            tx_rate_expect[n] = 0;
+            tx_rate_settled[n] = 1'b1;
+        end
+        ring_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        scoreboard.core_reset_release();
+        scan_running = 1'b0;
+        #3.0;
+        for (int n = 0; n < 4; n++) begin
+            rx_rst_n[n] = 1'b1;
+            rx_in_reset[n] = 1'b0;
+        end
+        #30.0;
+        clock_checks_on = 1'b1;
+        u_ring.listening = 1'b1;
+        repeat (40) @(negedge core_clk);
+    endtask
+
     task automatic run_regs();
         int pattern;
         int unmapped_top [6] = '{'h29, 'h2F, 'h44, 'h7F, 'h80, 'hFF};
+        int after_scan_top [6] = '{'h00, 'h1F, 'h21, 'h27, 'h28, 'h31};
 
         // reset values
         for (int a = 0; a < 'h29; a++) reg_check(0, a);
@@ -1422,11 +1500,23 @@ module blansko_er_tb;
         test_mode_on = 1'b1;
         #30.0;
         test_mode_settled = 1'b1;
-        #400.0;
+
+        // capture, then shift
+        scan_capture();
+        #200.0;
         scan_en = 1'b1;
         #400.0;
         scan_en = 1'b0;
         #200.0;
+
+        // functional again, from reset values
+        scan_exit();
+        foreach (after_scan_top[i]) reg_check(0, after_scan_top[i]);
+        for (int n = 0; n < 4; n++) begin
+            reg_check(n + 1, 0);
+            reg_check(n + 1, 1);
+        end
+        check_quiet();
     endtask
 
     // main sequence

@@ -109,7 +109,7 @@ module er_far_link #(
     always @(negedge tx_clk) launch_ns = $realtime;
 
     always @(tx_clk) begin
-        if (clock_checks_on && !test_mode_on && edge_ns >= 0.0 && $realtime - edge_ns < 0.450 - 1.0e-6)
+        if (clock_checks_on && !test_mode_on && !scan_running && edge_ns >= 0.0 && $realtime - edge_ns < 0.450 - 1.0e-6)
             bench_fail($sformatf("tx_clk%0d: phase of %0.3f ns", CHANNEL, $realtime - edge_ns));
         edge_ns = $realtime;
     end
@@ -122,7 +122,7 @@ module er_far_link #(
         real   tr;
         interval = (rise_ns >= 0.0) ? $realtime - rise_ns : 0.0;
         period = core_period_ns;
-        if (clock_checks_on && !test_mode_on && rise_ns >= 0.0) begin
+        if (clock_checks_on && !test_mode_on && !scan_running && rise_ns >= 0.0) begin
             if (tx_rate_settled[CHANNEL]) begin
                 expected = core_period_ns * (tx_rate_expect[CHANNEL] + 1);
                 period = expected;
@@ -140,18 +140,19 @@ module er_far_link #(
                 end
                 if (stop_history != 2'b11)
                     bench_fail($sformatf("so%0d_stop not high for two cycles before the tx_clk pause (history %b)", CHANNEL, stop_history));
-                stop_required = 2;
+                stop_required = 3;
                 tx_pauses++;
             end
         end
+        if (scan_running) stop_required = 0;
         if (stop_required > 0) begin
-            if (!so_stop) bench_fail($sformatf("so%0d_stop low within two cycles after the tx_clk pause", CHANNEL));
+            if (!so_stop) bench_fail($sformatf("so%0d_stop low within three cycles after the tx_clk pause", CHANNEL));
             stop_required--;
         end
         stop_history = {stop_history[0], so_stop};
         rise_ns = $realtime;
 
-        if (so_valid) begin
+        if (so_valid && !scan_running) begin
             far_captured[CHANNEL]++;
             if (si_stop || (stop_fall_ns > stop_rise_ns && launch_ns < stop_fall_ns)) begin
                 if (stop_rise_ns >= 0.0 && launch_ns > stop_rise_ns) begin

@@ -31,16 +31,18 @@ module er_mesh_port #(
     always @(negedge core_clk) begin
         bit ready_next;
 
-        if (test_mode_on) begin
+        // reset levels
+        if (!test_mode_on) begin
+            if (core_reset_settled && mi_ready) bench_fail($sformatf("mi%0d_ready high during core reset", PORT));
+            if (core_reset_settled && mo_valid) bench_fail($sformatf("mo%0d_valid high during core reset", PORT));
+        end
+
+        if (test_mode_on || scan_running) begin
             offering = 1'b0;
             holding = 1'b0;
             mi_valid <= 1'b0;
             mo_ready <= 1'b0;
         end else begin
-            // reset levels
-            if (core_reset_settled && mi_ready) bench_fail($sformatf("mi%0d_ready high during core reset", PORT));
-            if (core_reset_settled && mo_valid) bench_fail($sformatf("mo%0d_valid high during core reset", PORT));
-
             // source
             if (mesh_flush[PORT]) begin
                 offering = 1'b0;

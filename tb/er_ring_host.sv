@@ -29,7 +29,7 @@ module er_ring_host (
             ring_in <= {1'b0, 7'($urandom)};
         end
 
-        if (!listening) begin
+        if (!listening || scan_running) begin
             parse_state = 0;
         end else begin
             case (parse_state)

@@ -48,6 +48,10 @@ package er_tb_pkg;
     real core_reset_fall_ns = -1.0;
     bit  reset_at_half [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
+    // Shifting leaves every register undefined until the next reset, so the checks that
+    // follow the design's state stand down from test entry until that reset ends.
+    bit  scan_running = 1'b0;
+
     // far die, per channel
     flit_t far_queue [4][$];
     int  far_gap_percent [4] = '{0, 0, 0, 0};
