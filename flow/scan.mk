@@ -20,6 +20,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call scan_rules,$(level))))
 scan-sim: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/3_2_scan_stitch.odb)
 	@FLOW_HOME='$(FLOW_HOME)' OPENROAD='$(OPENROAD)' bash $(FLOW_ROOT)/scripts/scan_shift_sim.sh
 
+# the same on the final netlists, clock trees, repair and fill included
+scan-sim-final: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)
+	@FLOW_HOME='$(FLOW_HOME)' OPENROAD='$(OPENROAD)' SCAN_SIM_STAGE=final SCAN_SIM_OUT=$(FLOW_BUILD)/scan_sim_final \
+	  bash $(FLOW_ROOT)/scripts/scan_shift_sim.sh
+
 # the shift simulation must fail on a partition whose chain 5 skips a flop
 SCAN_BAD := $(FLOW_BUILD)/scan_sim_bad
 scan-sim-bad: $(FLOW_BUILD)/er_channel/3_2_scan_stitch.odb
@@ -35,4 +40,4 @@ scan-sim-bad: $(FLOW_BUILD)/er_channel/3_2_scan_stitch.odb
 	@grep -q '^  chain 5 .* FAIL' $(SCAN_BAD)/sim.log || { echo "shift simulation failed, but not on chain 5"; exit 1; }
 	@echo "shift simulation rejects the skipped link as expected"
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-final scan-sim-bad

@@ -1,3 +1,7 @@
-# Verilog netlist of a stitched database, without the taps
+# Verilog netlist of a stitched or final database, without taps and fill
 read_db $::env(NETLIST_ODB)
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST_FILE)
+set physical {TAPCELL_ASAP7_75t_R}
+foreach vt {R L SL} {
+    lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
