@@ -95,6 +95,19 @@ proc hold_block_port_nets {} {
     puts "[llength $nets] port nets reach only hardened blocks and are kept"
 }
 
+# Repair leaves the seam outputs alone. The partition balances them by hand
+# against its forwarded clock, and the top passes them on by wire. With two
+# corners loaded a forwarded clock's latency mixes them, so the flow cannot
+# judge them anyway; sign-off does, one corner at a time.
+proc hold_seam_outputs {} {
+    if {$::design eq "er_channel"} {
+        set_false_path -to [get_ports {so_* tx_clk}]
+        set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor tx_clk_out}]
+    } else {
+        set_false_path -to [get_ports {so* tx_clk*}]
+    }
+}
+
 proc load_checkpoint {odb {corner SS} {mode full}} {
     read_db $odb
     read_libs $corner

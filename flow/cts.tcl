@@ -24,10 +24,8 @@ hold_block_port_nets
 if {$repair_mode ne ""} {
     set ::clock_tree_built 1
     read_mode_sdc $repair_mode
-    if {$design eq "er_channel"} {
-        set_false_path -to [get_ports {so_* tx_clk}]
-        set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor}]
-    }
+    set_propagated_clock [all_clocks]
+    hold_seam_outputs
     estimate_parasitics -placement
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
     set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
@@ -166,6 +164,19 @@ if {$design eq "er_channel"} {
     move_pin $forward_nor A $forward_net
     $forward_delay setLocation {*}[$forward_nor getLocation]
     $forward_delay setPlacementStatus PLACED
+
+    # The port gets a buffer of its own. Its 20 ps move the forwarded clock's
+    # edge towards the middle of the window, where the data had 20 ps more
+    # room after the edge than before it (run c04).
+    set port_net [[$forward_nor findITerm Y] getNet]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FORWARD_PORT_CELL)] tx_clk_out]
+    set nor_net [odb::dbNet_create $block tx_fwd_out]
+    $nor_net setSigType CLOCK
+    move_pin $forward_nor Y $nor_net
+    [$port_buffer findITerm A] connect $nor_net
+    [$port_buffer findITerm Y] connect $port_net
+    $port_buffer setLocation {*}[$forward_nor getLocation]
+    $port_buffer setPlacementStatus PLACED
     global_connect
     puts "seam leaf [$seam_net getName] drives [expr {[llength [$seam_net getITerms]] - 1}] pins"
 }
@@ -244,20 +255,43 @@ foreach pin $sram_clock_pins {
         [$best getName] [microns $best_distance]]
 }
 
+# top register tree delay
+# The partitions' pins hang near the root and their registers come about
+# 185 ps behind the pin at SS, while our own registers came 70 to 100 ps
+# earlier (run t01). Buffers ahead of our register tree's root put them beside
+# the partitions' registers.
+if {$design eq "blansko_er"} {
+    set core_root [[[inst_named u_clk_core_mux.u_mux] findITerm Y] getNet]
+    set register_root {}
+    foreach iterm [$core_root getITerms] {
+        if {[$iterm isInputSignal] && [string match "clkbuf_regs_*" [[$iterm getInst] getName]]} {
+            lappend register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $register_root] != 1} {
+        error "expected one register tree root on [$core_root getName], found [llength $register_root]"
+    }
+    for {set k 1} {$k <= $::env(REGISTER_TREE_DELAY)} {incr k} {
+        insert_buffer -buffer_cell $::env(REGISTER_DELAY_CELL) -load_pins [get_pins $register_root] \
+            -buffer_name register_delay_buffer_$k -net_name register_delay_net_$k
+    }
+    foreach inst [$block getInsts] {
+        if {[string match "register_delay_buffer_*" [$inst getName]]} {
+            $inst setLocation {*}[[inst_named u_clk_core_mux.u_mux] getLocation]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 
 # constraints against the built tree
 set ::clock_tree_built 1
 read_mode_sdc full
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The seam outputs are balanced by hand against the forwarded clock above,
-# so repair leaves them and the seam clock cells alone.
-if {$design eq "er_channel"} {
-    set_false_path -to [get_ports {so_* tx_clk}]
-    set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor}]
-}
+hold_seam_outputs
 
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose

@@ -8,17 +8,12 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # port buffers
-# buffer_ports skips inputs under case analysis. We free scan_en and
-# test_mode so that they get their buffers, and hold scan_clk, which is no
-# clock in full mode, so that it gets none.
+# buffer_ports skips inputs under case analysis, so we free scan_en and
+# test_mode while it runs. scan_clk is no clock in full mode and gets one too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports scan_clk]
-
 hold_block_port_nets
 buffer_ports -inputs
-
-unset_case_analysis [get_ports scan_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design_with_test_pins
 

@@ -16,6 +16,10 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 SEAM_LEAF_CELL := BUFx16f_ASAP7_75t_SL
 FORWARD_DELAY_CELL := HB1xp67_ASAP7_75t_R
+FORWARD_PORT_CELL := BUFx4f_ASAP7_75t_R
+# about 24 ps a cell at SS ahead of the top's register tree
+REGISTER_DELAY_CELL := BUFx4f_ASAP7_75t_R
+REGISTER_TREE_DELAY ?= 3
 HOLD_MARGIN ?= 10
 # Half and shift get their hold repair on the tree only, and keep more margin
 # for routing, where the repair sees full mode alone.
@@ -24,7 +28,8 @@ MODE_HOLD_MARGIN ?= 25
 # detailed routing keeps its own thread count, whatever NUM_THREADS says
 ROUTE_THREADS := 8
 
-ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) \
+ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) FORWARD_PORT_CELL=$(FORWARD_PORT_CELL) \
+  REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY) \
   HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) FILL_CELLS='$(FILL_CELLS)'
 
 route_env = $(call level_env,$(1)) $(ROUTE_SETTINGS)
@@ -75,12 +80,19 @@ $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/.finish.stamp
 	    -rd in_files="$(GDS_IN_$(1))" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/$(1)/final.gds \
 	    -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
+# picture of the final layout
+$(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/picture.tcl
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/final_picture.log,$(1),\
+	  QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(call level_env,$(1)) $(openroad_cmd) $(FLOW_DIR)/picture.tcl)
+
+picture-$(1): $(FLOW_BUILD)/$(1)/final.png
+
 groute-check-$(1): $(FLOW_BUILD)/$(1)/4_0_groute_check.txt
 cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
 route-$(1): $(FLOW_BUILD)/$(1)/5_2_route.odb
 finish-$(1): $(FLOW_BUILD)/$(1)/final.odb
 
-.PHONY: groute-check-$(1) cts-$(1) route-$(1) finish-$(1)
+.PHONY: picture-$(1) groute-check-$(1) cts-$(1) route-$(1) finish-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))

@@ -13,11 +13,7 @@ set ::clock_tree_built 1
 read_mode_sdc full
 set_propagated_clock [all_clocks]
 
-# the seam outputs stay as the clock tree stage balanced them
-if {$design eq "er_channel"} {
-    set_false_path -to [get_ports {so_* tx_clk}]
-    set_dont_touch [get_cells {tx_seam_leaf tx_fwd_delay u_tx_fwd.u_nor}]
-}
+hold_seam_outputs
 set_placement_rc
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]

@@ -120,6 +120,39 @@ standard-cell area without taps and fill.
      - 0 router violations; DRC PASS
      - utilization 59.7%
      - :doc:`c02_partition_routed_stitched`
+   * - g02
+     - blansko_er
+     - ``9848335`` (scratch copy, c02 views)
+     - global route with a 69 um band
+     - -22.5 / not run / not run
+     - -101 / not run
+     - not run
+     - 6 edges (M4 2, M6 4)
+     - not run
+     - 3,786 plus blocks
+     - :doc:`g02_top_taller_band`
+   * - c03
+     - er_channel
+     - ``9848335``
+     - port buffers, ``scan_en`` tree; whole sign-off run
+     - +20.7 ps at sign-off, every mode
+     - 0
+     - -136.7 ps (half, SS)
+     - 0
+     - 0 router violations; DRC PASS
+     - not recorded
+     - :doc:`c03_c04_partition_signoff`
+   * - c04
+     - er_channel
+     - ``0b47f76``
+     - the flow's clock gates pass a held enable; whole sign-off run
+     - +9.5 / +9.5 / +4,224 ps at sign-off (SS)
+     - 0
+     - +11.3 ps (shift, FF), every mode and corner met
+     - 0
+     - 0 router violations; DRC PASS
+     - 3,467 (utilization 63.8%)
+     - :doc:`c03_c04_partition_signoff`
 
 Function runs
 -------------

@@ -41,7 +41,7 @@ model = ["model/fakeregfile_128x64.v"]
 [[macro]]
 name = "er_channel"
 lef = "$channel_views/er_channel.lef"
-gds = "build/er_channel/final.gds"
+gds = "$channel_views/final.gds"
 lib = { SS = "$channel_views/er_channel_SS.lib", TT = "$channel_views/er_channel_TT.lib", FF = "$channel_views/er_channel_FF.lib" }
 
 # scan
