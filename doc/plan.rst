@@ -353,6 +353,19 @@ edge and only that short path sees OCV. With 3% setup uncertainty the window
 at the pins is +70 and -92 ps at full rate, and +40 and -92 ps at half rate
 (plan review R7).
 
+As built, the forwarded clock leaves the leaf through a delay cell, the NOR
+that holds it low in test mode, and a port buffer. In the routed partition
+(run c04, before the port buffer) the outputs switched with 21 to 54 ps to
+spare after the edge and 50 to 68 ps before it; the port buffer moves the edge
+about 20 ps towards the middle. The partition's clock muxes, gates and divider
+are SLVT cells, since in RVT the transmit tree at half rate took 435 to 461 ps
+from the pin, over its 420 ps.
+
+The top's tree reaches the partitions' ``core_clk`` pins near its root. Their
+registers sit about 170 ps behind the pin at SS, so five buffers ahead of the
+top's own register tree put the top's registers beside them
+(``REGISTER_TREE_DELAY`` in the flow).
+
 Crossings
 ~~~~~~~~~
 

@@ -257,9 +257,9 @@ foreach pin $sram_clock_pins {
 
 # top register tree delay
 # The partitions' pins hang near the root and their registers come about
-# 185 ps behind the pin at SS, while our own registers came 70 to 100 ps
-# earlier (run t01). Buffers ahead of our register tree's root put them beside
-# the partitions' registers.
+# 170 ps behind the pin at SS. Buffers ahead of our register tree's root put
+# our registers beside theirs; with three, ours still came 40 ps early and
+# the paths out of the partitions missed by 44 ps (run t02).
 if {$design eq "blansko_er"} {
     set core_root [[[inst_named u_clk_core_mux.u_mux] findITerm Y] getNet]
     set register_root {}

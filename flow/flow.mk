@@ -47,7 +47,10 @@ PLACE_DENSITY_blansko_er ?= 0.75
 # placed partitions have no clock tree yet: their views carry ideal clocks
 VIEW_CLOCKS ?= ideal
 CELL_PAD ?= 1
-SETUP_MARGIN ?= 0
+# The routed top came out 44 ps slower than at global route on the crossbar
+# paths (run t02), so its repair keeps a margin.
+SETUP_MARGIN_er_channel ?= 0
+SETUP_MARGIN_blansko_er ?= 20
 CHAIN_LENGTH := 500
 
 RTL_er_channel ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/channel/*.v)) $(sort $(wildcard $(FLOW_ROOT)/rtl/lib/*.v))
@@ -80,7 +83,7 @@ level_settings = FLOW_DIR='$(FLOW_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_HOME
   MACRO_LIBS_SS='$(MACRO_LIBS_SS_$(1))' MACRO_LIBS_FF='$(MACRO_LIBS_FF_$(1))' MACRO_LIBS_TT='$(MACRO_LIBS_TT_$(1))' \
   SDC_FILE='$(SDC_$(1))' PIN_FILE='$(FLOW_DIR)/pins/$(1).pins' \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DONT_USE='$(PLACE_DONT_USE)' $(SYNTH_SETTINGS) $(TAP_SETTINGS) $(LEVEL_SETTINGS_$(1)) \
-  PLACE_DENSITY=$(PLACE_DENSITY_$(1)) VIEW_CLOCKS=$(VIEW_CLOCKS) CELL_PAD=$(CELL_PAD) SETUP_MARGIN=$(SETUP_MARGIN) CHAIN_LENGTH=$(CHAIN_LENGTH)
+  PLACE_DENSITY=$(PLACE_DENSITY_$(1)) VIEW_CLOCKS=$(VIEW_CLOCKS) CELL_PAD=$(CELL_PAD) SETUP_MARGIN=$(SETUP_MARGIN_$(1)) CHAIN_LENGTH=$(CHAIN_LENGTH)
 
 # A stamp holds the hash of a stage's input files and settings. It is
 # rewritten only when that hash changes, so a stage reruns on new content

@@ -17,9 +17,10 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 SEAM_LEAF_CELL := BUFx16f_ASAP7_75t_SL
 FORWARD_DELAY_CELL := HB1xp67_ASAP7_75t_R
 FORWARD_PORT_CELL := BUFx4f_ASAP7_75t_R
-# about 24 ps a cell at SS ahead of the top's register tree
+# about 24 ps a cell at SS ahead of the top's register tree; with three the
+# top's registers still came 40 ps before the partitions' (run t02)
 REGISTER_DELAY_CELL := BUFx4f_ASAP7_75t_R
-REGISTER_TREE_DELAY ?= 3
+REGISTER_TREE_DELAY ?= 5
 HOLD_MARGIN ?= 10
 # Half and shift get their hold repair on the tree only, and keep more margin
 # for routing, where the repair sees full mode alone.
