@@ -61,9 +61,11 @@ Plan review
    * - R6
      - A 45 um band has about 827 east-west tracks for about 876 wires.
      - serious
-     - Band of about 60 um (66% use); die about 252 x 165 um.
-     - Top global route overflow and congestion map: g01 overflows on 261
-       edges between the inner SRAM columns; open.
+     - Band of about 60 um (66% use); die about 252 x 165 um. As built the
+       band is 69 um and the die 256.6 x 177.1 um.
+     - Top global route overflow and congestion map: g01 (58 um band)
+       overflowed on 261 edges between the inner SRAM columns; g02 (69 um)
+       on 6; the routed top t02 had no overflow and 0 router violations.
    * - R7
      - At half rate the transmit window is +40/-92 ps; with the forwarded clock
        taken at the rate mux, OCV alone puts the latest bit at +87 ps.
@@ -71,10 +73,11 @@ Plan review
      - 68 output flops on one leaf within 10 ps; forwarded clock from that
        leaf, matched to clock-to-output and the output buffer.
      - Partition sign-off timing of ``so*`` against ``tx_clk`` in ``full`` and
-       ``half`` at SS and FF: setup passes in every mode and corner in the
-       first sign-off run (c02), with the seam flops 6.8 ps apart (c01);
-       hold at half rate into the seam flops fails there (-127 ps) and is
-       listed.
+       ``half`` at SS, TT and FF: met at every corner in c04, with 21 to
+       54 ps to spare after the edge and 50 to 68 ps before it; the seam
+       flops 3.7 to 5.3 ps apart in the flat clock report. The half-rate hold
+       into the seam flops that failed in c02 and c03 came from the flow's
+       timer, whose clock gate passed no edge, and is met since c04.
    * - R8
      - A flit arriving as FIFO room appears bypasses a non-empty skid.
      - moderate
@@ -99,14 +102,17 @@ Plan review
      - moderate
      - In ``test_mode`` ``so_valid`` is held low, ``so_stop`` high and the
        forwarded ``tx_clk`` low.
-     - ``test=regs`` (test mode part); scan shift simulation (s01).
+     - ``test=regs`` (test mode part, on the RTL and every netlist, with the
+       chains really shifting in the final one); scan shift simulation
+       through every chain of the final netlists (``make scan-sim-final``).
    * - R12
      - A top scan mux on ``rx_clkN`` has no row to sit in.
      - moderate
      - Seam clocks pass through the top with no cell; the partition's entry
        mux serves them.
      - Floorplan check ``seam clocks``: each ``rx_clkN`` net joins its port
-       to its partition pin only (r03 placement).
+       to its partition pin only (r03 placement). Every top port wired only to
+       a partition is held from repair and the clock tree at every stage.
 
 Second reading
 --------------
