@@ -22,6 +22,13 @@ leave consecutively. Every run also checks, in every cycle:
 * every high and low phase of every ``tx_clkN`` (at least 450 ps), and
   ``soN_stop`` high around each pause of it and for three cycles of the new
   ``tx_clkN`` after it;
+* that every seam output changes at least a quarter of the ``tx_clkN``
+  period away from its rising edges, so the far die captures in the middle of
+  the window;
+* ``soN_stop`` high and ``soN_valid`` low three transmit cycles after a
+  receive reset reaches the receive path;
+* the last half-rate edge of ``tx_clkN`` within 16 core periods of a core
+  reset;
 * ``moP_flit`` held while not taken, ``miP_ready`` low in reset;
 * ``pt_out`` against ``pt_in`` two cycles earlier, and each ring frame.
 
@@ -29,8 +36,10 @@ While the chains shift, register state is undefined until the next reset, so
 the ring host, the far links and the mesh ports judge nothing then. The levels
 of ``soN_valid``, ``soN_stop`` and ``tx_clkN`` in test mode stay checked
 throughout. The cases ``tests/cases/regs_valid_in_shift.patch``,
-``rate_restart_short.patch`` and ``rx_scan_clock_inverted.patch`` each make a
-run fail.
+``rate_restart_short.patch``, ``rx_scan_clock_inverted.patch``,
+``tx_clock_forwarded_uninverted.patch``, ``rx_reset_sync_input_stuck1.patch``,
+``core_rx_reset_sync_input_stuck1.patch`` and ``rate_reset_long_stuck0.patch``
+each make a run fail.
 
 Runs
 ----

@@ -153,6 +153,28 @@ standard-cell area without taps and fill.
      - 0 router violations; DRC PASS
      - 3,467 (utilization 63.8%)
      - :doc:`c03_c04_partition_signoff`
+   * - c05
+     - er_channel
+     - ``b629e4c``
+     - sign-off run, ``SIGNOFF PASS``
+     - +24.2 ps at sign-off, worst of every mode and corner
+     - 0
+     - +5.1 ps (shift, FF)
+     - 0
+     - 0 router violations; DRC PASS
+     - 3,470 (utilization 63.9%)
+     - :doc:`c05_partition_signed_off`
+   * - t02
+     - blansko_er
+     - ``0b47f76``
+     - routed top; sign-off run stopped after timing
+     - -43.6 ps at sign-off (full, SS)
+     - 203 endpoints
+     - +10.3 ps (full, FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`t02_top_routed`
 
 Function runs
 -------------

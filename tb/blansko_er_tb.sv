@@ -425,6 +425,7 @@ module blansko_er_tb;
         if (held_target >= 0) scoreboard.rx_reset_held(channel, held_target, 2);
         rx_in_reset[channel] = 1'b1;
         rx_rst_n[channel] = 1'b0;
+        rx_reset_fall_ns[channel] = $realtime;
         #24.0;
         rx_reset_settled[channel] = 1'b1;
         #(width_ns - 24.0);
@@ -1558,6 +1559,7 @@ module blansko_er_tb;
                  scoreboard.packets_delivered, scoreboard.packets_lost, scoreboard.completed[0], scoreboard.completed[1], scoreboard.completed[2], scoreboard.completed[3],
                  pads_checked, tx_pauses);
         $display("flits after a stop: far transmitter %0d, ours %0d", far_after_stop_max, tx_stop_flits_max);
+        $display("seam outputs timed against tx_clk %0d times, receive resets followed to the seam %0d times", launch_phase_checks, rx_reset_seam_checks);
         $display("FIGURE cycles %0d", core_cycles);
         if (error_count == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", error_count);

@@ -133,9 +133,11 @@ module er_far_link #(
                 bench_fail($sformatf("tx_clk%0d: paused for %0.3f ns", CHANNEL, interval));
             if (interval > 2.5 * core_period_ns) begin
                 if (core_in_reset && reset_at_half[CHANNEL]) begin
-                    $display("tx_clk%0d: half rate for %0.3f ns of core reset", CHANNEL, rise_ns - core_reset_fall_ns);
+                    $display("tx_clk%0d: half rate for %0.3f ns of core reset, then paused for %0.3f ns", CHANNEL, rise_ns - core_reset_fall_ns, interval);
                     if (rise_ns - core_reset_fall_ns < 10.0 * core_period_ns - 0.01)
                         bench_fail($sformatf("tx_clk%0d: paused %0.3f ns after core_rst_n fell at half rate, before 12 cycles of reset", CHANNEL, rise_ns - core_reset_fall_ns));
+                    else if (rise_ns - core_reset_fall_ns > 16.0 * core_period_ns + 0.01)
+                        bench_fail($sformatf("tx_clk%0d: half rate for %0.3f ns after core_rst_n fell, beyond 2 synchronizer cycles, 12 cycles of reset and one of core_div2", CHANNEL, rise_ns - core_reset_fall_ns));
                     reset_at_half[CHANNEL] = 1'b0;
                 end
                 if (stop_history != 2'b11)
@@ -169,6 +171,80 @@ module er_far_link #(
             f.head = so_head;
             f.data = so_data;
             scoreboard.seam_capture(CHANNEL, f, $realtime);
+        end
+    end
+
+    // launch phase
+    // In zero-delay simulation a launch and the clock edge behind it share one
+    // timestamp, so each change is measured against the rising edges on both
+    // sides of it. A change at a rising edge fails whichever runs first.
+    real change_ns = -1.0;
+    real last_rise_ns = -1.0;
+    bit  change_open = 1'b0;
+
+    function automatic bit phase_checked();
+        return clock_checks_on && !test_mode_on && !scan_running;
+    endfunction
+
+    function automatic real rise_margin_ns();
+        return 0.25 * core_period_ns * (tx_rate_settled[CHANNEL] ? tx_rate_expect[CHANNEL] + 1 : 1);
+    endfunction
+
+    always @(so_data or so_valid or so_head or so_tail or so_stop) begin
+        if (phase_checked()) begin
+            if (last_rise_ns >= 0.0 && $realtime - last_rise_ns < rise_margin_ns())
+                bench_fail($sformatf("so%0d changed %0.3f ns after a rising edge of tx_clk%0d", CHANNEL, $realtime - last_rise_ns, CHANNEL));
+            change_ns = $realtime;
+            change_open = 1'b1;
+            launch_phase_checks++;
+        end
+    end
+
+    always @(posedge tx_clk) begin
+        if (change_open && phase_checked() && $realtime - change_ns < rise_margin_ns())
+            bench_fail($sformatf("so%0d changed %0.3f ns before a rising edge of tx_clk%0d", CHANNEL, $realtime - change_ns, CHANNEL));
+        change_open = 1'b0;
+        last_rise_ns = $realtime;
+    end
+
+    // rx_rst_n to the seam outputs
+    // The reset takes two rx_clk edges through its synchronizer and sets the
+    // stop request and the captured si_stop at the third. Both cross in two
+    // tx_clk cycles, so from the third edge of the transmit domain so_stop is
+    // high and nothing is launched.
+    real rx_reset_seen_ns = -1.0;
+    real rx_reset_third_ns = -1.0;
+    int  rx_reset_rx_edges = 3;
+    int  rx_reset_tx_edges = -1;
+
+    always @(posedge rx_clk) begin
+        if (rx_reset_fall_ns[CHANNEL] != rx_reset_seen_ns) begin
+            rx_reset_seen_ns = rx_reset_fall_ns[CHANNEL];
+            rx_reset_rx_edges = phase_checked() ? 0 : 3;
+            rx_reset_tx_edges = -1;
+        end
+        if (rx_reset_rx_edges < 3 && rx_in_reset[CHANNEL] && $realtime > rx_reset_seen_ns + 0.0005) begin
+            rx_reset_rx_edges++;
+            if (rx_reset_rx_edges == 3) begin
+                rx_reset_third_ns = $realtime;
+                rx_reset_tx_edges = 0;
+            end
+        end
+    end
+
+    always @(negedge tx_clk) begin
+        if (rx_reset_tx_edges >= 0 && rx_reset_tx_edges < 3 && $realtime > rx_reset_third_ns + 0.0005)
+            rx_reset_tx_edges++;
+    end
+
+    always @(posedge tx_clk) begin
+        if (rx_reset_tx_edges == 3) begin
+            if (phase_checked() && rx_in_reset[CHANNEL]) begin
+                rx_reset_seam_checks++;
+                if (!so_stop || so_valid)
+                    bench_fail($sformatf("so%0d_stop %0d so%0d_valid %0d three tx_clk%0d cycles after rx_rst_n%0d reached the receive path", CHANNEL, so_stop, CHANNEL, so_valid, CHANNEL, CHANNEL));
+            end
+            rx_reset_tx_edges = -1;
         end
     end
 

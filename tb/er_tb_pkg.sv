@@ -43,6 +43,7 @@ package er_tb_pkg;
     bit  clock_checks_on = 1'b0;
     bit  rx_in_reset [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
     bit  rx_reset_settled [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+    real rx_reset_fall_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
     int  tx_rate_expect [4] = '{0, 0, 0, 0};
     bit  tx_rate_settled [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
     real core_reset_fall_ns = -1.0;
@@ -66,6 +67,8 @@ package er_tb_pkg;
     int  tx_stop_flits_max = 0;
     int  pads_checked = 0;
     int  tx_pauses = 0;
+    longint launch_phase_checks = 0;
+    int  rx_reset_seam_checks = 0;
 
     // mesh side, per port
     flit_t mesh_queue [4][$];

@@ -1,0 +1,27 @@
+name,figure,value
+er_channel,bench_cycles,2814
+er_channel,bench_entering_single_permille,500
+er_channel,bench_entering_wait_cycles,107
+er_channel,bench_far_flits_after_stop,3
+er_channel,bench_full_rate_permille,1000
+er_channel,bench_full_rate_permille_from_ns,1462
+er_channel,bench_full_rate_permille_to_ns,2462
+er_channel,bench_half_rate_permille,500
+er_channel,bench_half_rate_permille_from_ns,2322
+er_channel,bench_half_rate_permille_to_ns,3322
+er_channel,bench_head_latency_cycles,10
+er_channel,bench_through_single_permille,750
+er_channel,cell_area_um2,3470.04
+er_channel,core_area_um2,5486.75
+er_channel,die_area_um2,5832
+er_channel,excepted_endpoints,776
+er_channel,exceptions,22
+er_channel,hold_slack_ns,0.005073
+er_channel,max_delays_ns,3
+er_channel,multicycles,-1
+er_channel,period_ns,1
+er_channel,power_mw,12.665
+er_channel,setup_slack_ns,0.024231
+er_channel,synth_cells,19342
+er_channel,timed_endpoints,28820
+er_channel,wire_length_um,119012
