@@ -168,12 +168,15 @@ if {$top_mode eq "shift"} {
     if {!$flat} {
         # In shift a partition's entry mux clocks its receive registers from
         # scan_clk, but its full-rate timing model gives them on rx_clk. The
-        # crossings the model shows between scan_clk and rx_clkN are no paths;
-        # the partition's own shift sign-off times them against scan_clk, and
-        # our flat timing reads the partition's netlist.
+        # crossings the model shows between scan_clk and rx_clkN are no real
+        # paths, so we bound them by the scan period alone; the partition's own
+        # shift sign-off times them against scan_clk, and our flat timing reads
+        # the partition's netlist.
         foreach n $channels {
-            set_false_path -from [get_clocks scan_clk] -to [get_clocks rx_clk$n]
-            set_false_path -from [get_clocks rx_clk$n] -to [get_clocks scan_clk]
+            set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks rx_clk$n]
+            set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks rx_clk$n]
+            set_max_delay $scan_period -ignore_clock_latency -from [get_clocks rx_clk$n] -to [get_clocks scan_clk]
+            set_false_path -hold -from [get_clocks rx_clk$n] -to [get_clocks scan_clk]
         }
         # A partition holds its forwarded clock low in test mode (er_clk_fwd),
         # which its timing model cannot show, so the model's clock-to-port arc

@@ -10,44 +10,46 @@ partition (`er_channel`, placed four times). The top (`blansko_er`) holds eight
 is ASAP7; the core clock is 1.0 GHz at SS, 0.63 V, 100 C, in three modes:
 full rate, half rate and scan shift.
 
-![Top level after placement](doc/images/blansko_er_place.png)
+![The routed partition](doc/images/er_channel_routed.png)
 
-The top after placement (run r01): the four partitions along the north
-edge, the eight SRAMs upright in the band below.
+The routed partition `er_channel` (run c05): 54.0 x 108.0 um, seam pins on
+the north edge, core-side pins on the south, ring pins west and east.
 
-**Status: not signed off.** Both levels are placed on the designed floorplan,
-with scan chains stitched and a shift simulation through every chain. The
-partition has been routed with stitched chains and had its first whole
-sign-off run, which fails on crossings, electrical and hold (run c02); the top
-has no clock tree or routing yet. The RTL is
-not frozen. The open items are listed below and in
-[signoff/pending](signoff/pending).
+**Status.** The partition is signed off: `signoff run` on its routed layout
+says SIGNOFF PASS (run c05, recorded in `runs/signoff.csv`). The top is
+routed with four copies of that partition and eight SRAMs; its sign-off run
+is {TOP_STATUS}. The RTL is frozen at commit `6cc3690` (see below). The open
+items are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst), which name their
-commits. Timing at placement uses ideal clocks, the SDC's uncertainty and 5%
-OCV; the top's figures rest on the partition's placed views and the SRAM's
-typical-only model, so they are estimates.
+commits. Sign-off figures are the `signoff` command's; the flat timing and
+clock figures come from our own scripts (`make flat-timing clock-report`) on
+both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
+typical-only model and are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload` (m02 `6cc3690`) | met in RTL |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half` (m02 `6cc3690`) | met in RTL |
-| Rate switch under traffic, shortest `tx_clk` phase | 450 ps, no flit lost | at least 500 ps, none lost | bench `rate_switch` (m02 `6cc3690`) | met in RTL |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency` (m02 `6cc3690`) | met in RTL |
-| Partition setup at placement, full / half / shift (SS) | 0 ps | -19.5 / -49.5 / +4,319 ps | r04 `ad8ab42` | open: every failing path is a seam output, judged after the clock tree |
-| Top setup at placement, full / half / shift (SS) | 0 ps | -23.6 / -53.6 / +4,220 ps; `core_clk` +9.5 ps | r03 `c233d18` | open: seam outputs through the partition views |
-| Partition clock trees (first pass, before stitching) | insertion 250 / 350 / 420 ps, skew 80 ps, seam flops 10 ps | core 195 ps, rx 167 ps, transmit 224 ps at half rate; skew under 15 ps; seam flops 6.8 ps | c01 `ad8ab42` | met in a scratch run; sign-off not run |
-| Partition routed timing (first pass) | setup and hold 0 ps, seam window +-100 ps | setup +7.9 ps, hold +0.6 ps (shift, SS); seam window met at SS and FF | c01 `ad8ab42` | met in a scratch run; sign-off not run |
-| Partition sign-off, first whole run on the routed, stitched database | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (setup +18.7 ps, DRC, LVS, IR 0.33%, coverage 98.3% lines, mutants 86.7%); gatesim (`test=regs` on the final netlist), crossings, electrical (unbuffered `scan_en`, 13 port buffers), hold (-127 ps at half rate) and record fail | c02 `b96f8ac` | open |
-| Top clock tree, routing, DRC, LVS, IR drop | specification | not run | | open |
-| Partition shape and utilization | 2:1, 58% | 54.0 x 108.0 um, 58.6% after the scan swap | r04 `ad8ab42` | met at placement |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload` (c05 `b629e4c`) | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half` (c05 `b629e4c`) | met |
+| Rate switch under traffic, shortest `tx_clk` phase | 450 ps, no flit lost | at least 500 ps, none lost | bench `rate_switch` (c05 `b629e4c`) | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency` (c05 `b629e4c`) | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: setup +24.2 ps, hold +5.1 ps at worst; seam window 30 ps after and 32 ps before the forwarded clock's edge; DRC and LVS pass; 0 router violations | c05 `b629e4c` | closed |
+| Partition IR drop, power | at most 1% | 0.38%; 12.7 mW on the workload at TT | c05 `b629e4c` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 93.3% and 95.0% | c05 `b629e4c` | met; three survivors got checks after the run |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | {TOP_SIGNOFF} | {TOP_RUN} | {TOP_STATE} |
+| Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations | {TOP_RUN} | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | {FLAT} | {FLAT_RUN} | {FLAT_STATE} |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin | {CORE_CLK} | {FLAT_RUN} | {CORE_STATE} |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | {TX_CLK} | {FLAT_RUN} | {TX_STATE} |
+| `rx_clkN` | 350 ps, 80 ps skew | {RX_CLK} | {FLAT_RUN} | {RX_STATE} |
+| Outline, partition | 2:1, 58% at placement | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um (5,487 um2); 63.9% routed | c05 `b629e4c` | met |
+| Outline, top | band of about 60 um under the partitions | die 256.6 x 177.1 um (45,450 um2), core 254.4 x 175.0 um (44,518 um2); band 69.1 um | {TOP_RUN} | met; the band grew for routing (g01, g02) |
 | Channels between partitions | at most 12 um | 12.0 um | r02 `6cc3690` | met |
 | Cells, partition / top (limits 42,000 / 32,000) | plan 21,000 / 16,000 | 19,342 / 26,072 at synthesis | r02 `6cc3690` | within the limits; the top is 63% over its estimate |
-| SLVT share | at most 25% | partition 24.2% after the clock tree, top 7.1% at placement | c02 `b96f8ac`, r03 `c233d18` | met, with little margin at the partition |
-| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top) | s01 `ad8ab42` | met; shift simulation passes |
-| Top global route (band of about 880 east-west wires) | no overflow | 261 overflowing edges (M4 129, M6 104, M2 28) at the first try | g01 `6cc3690` | open |
+| SLVT share | at most 25% | partition 23.9%, top {TOP_SLVT} | c05 `b629e4c`, {TOP_RUN} | met |
+| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through every chain of the final netlists | s01 `ad8ab42`, {SCAN_RUN} | met |
 
 ## Using it
 
@@ -60,10 +62,22 @@ those tools is read.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | bench and mutants on the RTL for both levels, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, and the reset simulation and its failing case |
-| `make place-er_channel views-er_channel place-blansko_er` | synthesis, floorplan, power grid, scan swap and placement of both levels |
+| `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, and the reset simulation and its failing case |
+| `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, and the reset simulation |
+| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone |
+| `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make reset-sim` | the four-state reset simulation |
+
+The flow pins its thread count (8, and 8 for detailed routing), since its
+results repeat exactly only at a fixed count. A clean `make signoff` takes
+about three hours on 15 cores.
+
+## RTL freeze
+
+The RTL is frozen at commit `6cc3690`: every layout and sign-off run above
+was built from the RTL of that commit. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 Build results go to `build/`, which is never committed.
 
