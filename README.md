@@ -10,10 +10,11 @@ partition (`er_channel`, placed four times). The top (`blansko_er`) holds eight
 is ASAP7; the core clock is 1.0 GHz at SS, 0.63 V, 100 C, in three modes:
 full rate, half rate and scan shift.
 
-![The routed partition](doc/images/er_channel_routed.png)
+![The routed top](doc/images/blansko_er_routed.png)
 
-The routed partition `er_channel` (run c05): 54.0 x 108.0 um, seam pins on
-the north edge, core-side pins on the south, ring pins west and east.
+The routed top (run t03), 256.6 x 177.1 um: the four partitions along the
+north edge under the seam pins, the eight SRAMs upright in the band below,
+the mesh ports on the south edge and the pass-through bus west and east.
 
 **Status.** The partition is signed off: `signoff run` on its routed layout
 says SIGNOFF PASS (run c05, recorded in `runs/signoff.csv`). The top is
