@@ -74,8 +74,9 @@ Plan review
        leaf, matched to clock-to-output and the output buffer.
      - Partition sign-off timing of ``so*`` against ``tx_clk`` in ``full`` and
        ``half`` at SS, TT and FF: met at every corner in c04, with 21 to
-       54 ps to spare after the edge and 50 to 68 ps before it; the seam
-       flops 3.7 to 5.3 ps apart in the flat clock report. The half-rate hold
+       54 ps to spare after the edge and 50 to 68 ps before it, and in c05 30
+       to 66 ps and 32 to 60 ps; the seam flops within 4.4 ps in the flat
+       clock report (t03). The half-rate hold
        into the seam flops that failed in c02 and c03 came from the flow's
        timer, whose clock gate passed no edge, and is met since c04.
    * - R8

@@ -359,7 +359,7 @@ that holds it low in test mode, and a port buffer. In the routed partition
 spare after the edge and 50 to 68 ps before it; the port buffer moves the edge
 about 20 ps towards the middle. The partition's clock muxes, gates and divider
 are SLVT cells, since in RVT the transmit tree at half rate took 435 to 461 ps
-from the pin, over its 420 ps.
+from the pin, over its 420 ps (c03); in SLVT it takes 288 to 294 ps (c05).
 
 The top's tree reaches the partitions' ``core_clk`` pins near its root. Their
 registers sit about 170 ps behind the pin at SS, so five buffers ahead of the

@@ -64,22 +64,24 @@ partition pins and have no top wire; they are counted apart.
 
 Clock report over both levels (``runs/excerpts/t03_clock_report.txt``), SS:
 
-===========================================  =========  ========  ======
-Item                                         Measured   Target    State
-===========================================  =========  ========  ======
-``core_clk`` insertion, both levels          414 ps     600 ps    met
-``core_clk`` skew, both levels               206 ps     100 ps    missed
-``core_clk`` to each partition pin           147-177 ps 330 ps    met
-``core_clk`` inside a partition              192-212 ps 250 ps    met
-``tx_clkN`` from the pin, full rate          313-333 ps 420 ps    met
-``tx_clkN`` from the pin, half rate          435-461 ps 420 ps    missed
-seam flops of a partition, spread            3.7 ps     10 ps     met
-``rx_clkN`` insertion, skew                  175 / 21   350 / 80  met
-===========================================  =========  ========  ======
+===========================================  ==========  ========  ======
+Item                                         Measured    Target    State
+===========================================  ==========  ========  ======
+``core_clk`` insertion, both levels          427 ps      600 ps    met
+``core_clk`` skew, both levels               248 ps      100 ps    missed
+``core_clk`` to each partition pin           142-171 ps  330 ps    met
+``core_clk`` inside a partition              166-181 ps  250 ps    met
+``tx_clkN`` from the pin, full rate          222-236 ps  420 ps    met
+``tx_clkN`` from the pin, half rate          288-294 ps  420 ps    met
+seam flops of a partition, spread            4.1 ps      10 ps     met
+``rx_clkN`` insertion, skew                  139 / 21    350 / 80  met
+===========================================  ==========  ========  ======
 
-The earliest ``core_clk`` sinks are the partitions' divider flops, which hang
-on the root of the partition's tree on purpose, at 208 ps; the latest are at
-414 ps.
+At FF the ``core_clk`` skew over both levels is 150 ps. Its sinks run from
+179 to 427 ps at SS: the top's own registers behind five delay buffers and
+the SRAMs on their leaves are the latest. The seam data switch 26 to 39 ps
+before the forwarded clock's falling edge at SS, and 2 to 11 ps before it at
+FF, inside the window.
 
 Layout (``runs/excerpts/t03_layout_figures.txt``): top die 256.6 x 177.1 um,
 core 254.4 x 175.0 um, 68.1% of the core under cells and macros, SLVT 9.0%;

@@ -43,17 +43,17 @@ typical-only model and are estimates.
 | Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: setup +24.2 ps, hold +5.1 ps at worst; seam window 30 ps after and 32 ps before the forwarded clock's edge; DRC and LVS pass; 0 router violations | c05 `b629e4c` | closed |
 | Partition IR drop, power | at most 1% | 0.38%; 12.7 mW on the workload at TT | c05 `b629e4c` | met |
 | Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 93.3% and 95.0% | c05 `b629e4c` | met; three survivors got checks after the run |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; 2.4 ps hold in shift; crossings, parasitics (556 abutting seam nets) and port buffers open; LVS, grid and equivalence pass | t03 `adf64f2` | open |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; hold -2.4 ps at FF in shift; crossings, parasitics (556 abutting seam nets) and port buffers open; LVS, grid and equivalence pass | t03 `adf64f2` | open |
 | Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations | t03 `adf64f2` | met |
 | Flat timing across the hierarchy | setup and hold 0 ps | setup -97.2 ps (SS) and hold -21.0 ps (SS), -8.3 ps (FF), all at ports; no path inside either level misses | t03 `adf64f2` | open |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin | insertion 414 ps; skew 206 ps at SS; 147 to 177 ps to the partition pins, 192 to 212 ps inside | t03 `adf64f2` | skew open |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 313 to 333 ps at full rate, 435 to 461 ps at half rate; seam flops within 3.7 ps | t03 `adf64f2` | half rate open |
-| `rx_clkN` | 350 ps, 80 ps skew | 175 ps, skew 21 ps | t03 `adf64f2` | met |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin | insertion 427 ps; skew 248 ps at SS (150 ps at FF); 142 to 171 ps to the partition pins, 166 to 181 ps inside | t03 `adf64f2` | skew open |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 222 to 236 ps at full rate, 288 to 294 ps at half rate (SS); seam flops within 4.1 ps; seam data 26 to 39 ps before the forwarded clock's falling edge | t03 `adf64f2` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 139 ps, skew 21 ps (SS) | t03 `adf64f2` | met |
 | Outline, partition | 2:1, 58% at placement | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um (5,487 um2); 63.9% routed | c05 `b629e4c` | met |
 | Outline, top | band of about 60 um under the partitions | die 256.6 x 177.1 um (45,450 um2), core 254.4 x 175.0 um (44,518 um2); band 69.1 um | t03 `adf64f2` | met; the band grew for routing (g01, g02) |
 | Channels between partitions | at most 12 um | 12.0 um | r02 `6cc3690` | met |
 | Cells, partition / top (limits 42,000 / 32,000) | plan 21,000 / 16,000 | 19,342 / 26,072 at synthesis | r02 `6cc3690` | within the limits; the top is 63% over its estimate |
-| SLVT share | at most 25% | partition 23.9%, top 9.0% | c05 `b629e4c`, t03 `adf64f2` | met |
+| SLVT share | at most 25% | partition 22.1%, top 9.0% of standard cells | c05 `b629e4c`, t03 `adf64f2` | met |
 | Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through every chain of the final netlists | s01 `ad8ab42`, partition c05 | met |
 
 ## Using it
