@@ -28,6 +28,13 @@ Sign-off, checks as they finished (see the end for the verdict):
   lies on its partition pin.
 * FAIL electrical: 656 ports with no buffer; slew 0.3355 ns on 5 pins.
 * FAIL slack: see below.
+* PASS: bench (21 items), coverage, routing, power, gatesim (24 runs on the
+  synthesized and final netlists), macros, constrained, sdc.
+* FAIL clocks: clock slew 75.6 ps at TT against 60 on 68 pins of one leaf in
+  ``u_iq1``.
+* FAIL ir: static drop 9.39% on VDD and 9.29% on VSS against 1%, worst in the
+  band at (156.5, 44.6) um, with each rail fed at its 48 M7 pin shapes. The
+  top's grid ends on M7, and the band's cells sit far from its feeds.
 
 Slack at sign-off, in ns (the partitions by their Liberty views)::
 

@@ -20,9 +20,10 @@ the mesh ports on the south edge and the pass-through bus west and east.
 says SIGNOFF PASS (run c05, recorded in `runs/signoff.csv`). The top is
 routed with four copies of that partition and eight SRAMs, with no overflow
 and no router violations, but it is not signed off. Its first whole sign-off
-run (t03) fails on timing at the scan ports, port buffers, parasitics of the
-seam nets that abut the partitions' pins, and crossings at the scan ports;
-every functional path inside the top meets there. The RTL is frozen at
+run (t03) fails on IR drop (9.4%), timing at the scan ports, port buffers,
+clock slew on one leaf, parasitics of the seam nets that abut the
+partitions' pins, and crossings at the scan ports; every functional path
+inside the top meets there. The RTL is frozen at
 commit `6cc3690` (see below). The open items are listed below and in
 [signoff/pending](signoff/pending).
 
@@ -43,7 +44,7 @@ typical-only model and are estimates.
 | Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: setup +24.2 ps, hold +5.1 ps at worst; seam window 30 ps after and 32 ps before the forwarded clock's edge; DRC and LVS pass; 0 router violations | c05 `b629e4c` | closed |
 | Partition IR drop, power | at most 1% | 0.38%; 12.7 mW on the workload at TT | c05 `b629e4c` | met |
 | Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 93.3% and 95.0% | c05 `b629e4c` | met; three survivors got checks after the run |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; hold -2.4 ps at FF in shift; crossings, parasitics (556 abutting seam nets) and port buffers open; LVS, grid and equivalence pass | t03 `adf64f2` | open |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; hold -2.4 ps at FF in shift; IR drop 9.4% against 1%, clock slew 75.6 ps against 60 on 68 pins, crossings, parasitics (556 abutting seam nets) and port buffers open; LVS, grid, routing, power, equivalence and 24 gate simulations pass | t03 `adf64f2` | open |
 | Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations | t03 `adf64f2` | met |
 | Flat timing across the hierarchy | setup and hold 0 ps | setup -97.2 ps (SS) and hold -21.0 ps (SS), -8.3 ps (FF), all at ports; no path inside either level misses | t03 `adf64f2` | open |
 | `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin | insertion 427 ps; skew 248 ps at SS (150 ps at FF); 142 to 171 ps to the partition pins, 166 to 181 ps inside | t03 `adf64f2` | skew open |
@@ -54,7 +55,7 @@ typical-only model and are estimates.
 | Channels between partitions | at most 12 um | 12.0 um | r02 `6cc3690` | met |
 | Cells, partition / top (limits 42,000 / 32,000) | plan 21,000 / 16,000 | 19,342 / 26,072 at synthesis | r02 `6cc3690` | within the limits; the top is 63% over its estimate |
 | SLVT share | at most 25% | partition 22.1%, top 9.0% of standard cells | c05 `b629e4c`, t03 `adf64f2` | met |
-| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through every chain of the final netlists | s01 `ad8ab42`, partition c05 | met |
+| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through all 60 chains of the final netlists, seam quiet | s01 `ad8ab42`, c05 and t03 | met |
 
 ## Using it
 
