@@ -178,12 +178,12 @@ standard-cell area without taps and fill.
    * - t03
      - blansko_er
      - ``adf64f2``, sign-off on ``1dee589``
-     - routed top on the c05 partition; whole sign-off run
+     - routed top on the c05 partition; whole sign-off run, ``SIGNOFF FAIL`` (23 pass)
      - -5.6 / -35.6 / +4,005 ps at sign-off (SS), scan ports only
      - 1 / 15 endpoints
      - -17.9 ps (full, FF), scan_out only
      - 0
-     - 0 router violations
+     - 0 router violations; DRC PASS
      - 4,733 plus blocks (68.1% with macros)
      - :doc:`t03_top_routed_signoff`
 

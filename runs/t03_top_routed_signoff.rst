@@ -19,7 +19,11 @@ The flow's half-rate and global-route hold figures are two-corner readings
 with generated clocks at the partitions' pins; sign-off, one corner at a
 time, reads the same paths as met.
 
-Sign-off, checks as they finished (see the end for the verdict):
+The run took 56 minutes on 12 cores and ended::
+
+    SIGNOFF FAIL blansko_er (not signed off): 23 passed; failed: crossings, ir, parasitics, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Checks:
 
 * PASS: lock, size, design, structure, equiv, placement, corners, grid, lvs.
 * FAIL crossings: 57 crossings at the scan ports in full and half, and
@@ -28,8 +32,13 @@ Sign-off, checks as they finished (see the end for the verdict):
   lies on its partition pin.
 * FAIL electrical: 656 ports with no buffer; slew 0.3355 ns on 5 pins.
 * FAIL slack: see below.
-* PASS: bench (21 items), coverage, routing, power, gatesim (24 runs on the
-  synthesized and final netlists), macros, constrained, sdc.
+* PASS: bench (21 items), coverage (99.2% of lines, 98.7% of branches),
+  routing, power (132.3 mW on the workload, an estimate on the SRAMs'
+  typical model), gatesim (24 runs on the synthesized and final netlists),
+  macros, constrained, sdc, exceptions, rtl, mutants (100% and 95.0% in
+  control), drc (0 violations), levels (the partition's c05 run on the same
+  GDS and RTL), goals.
+* ERROR record: no row for the top in ``runs/signoff.csv``.
 * FAIL clocks: clock slew 75.6 ps at TT against 60 on 68 pins of one leaf in
   ``u_iq1``.
 * FAIL ir: static drop 9.39% on VDD and 9.29% on VSS against 1%, worst in the

@@ -44,7 +44,7 @@ typical-only model and are estimates.
 | Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: setup +24.2 ps, hold +5.1 ps at worst; seam window 30 ps after and 32 ps before the forwarded clock's edge; DRC and LVS pass; 0 router violations | c05 `b629e4c` | closed |
 | Partition IR drop, power | at most 1% | 0.38%; 12.7 mW on the workload at TT | c05 `b629e4c` | met |
 | Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 93.3% and 95.0% | c05 `b629e4c` | met; three survivors got checks after the run |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; hold -2.4 ps at FF in shift; IR drop 9.4% against 1%, clock slew 75.6 ps against 60 on 68 pins, crossings, parasitics (556 abutting seam nets) and port buffers open; LVS, grid, routing, power, equivalence and 24 gate simulations pass | t03 `adf64f2` | open |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass: setup -5.6 ps (full) and -35.6 ps (half) at SS, output hold -17.9 ps at FF, all at scan ports; hold -2.4 ps at FF in shift; IR drop 9.4% against 1%, clock slew 75.6 ps against 60 on 68 pins, crossings, parasitics (556 abutting seam nets) and port buffers open; DRC (0 violations), LVS, levels, grid, routing, power, equivalence, mutants and 24 gate simulations pass | t03 `adf64f2` | open |
 | Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations | t03 `adf64f2` | met |
 | Flat timing across the hierarchy | setup and hold 0 ps | setup -97.2 ps (SS) and hold -21.0 ps (SS), -8.3 ps (FF), all at ports; no path inside either level misses | t03 `adf64f2` | open |
 | `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin | insertion 427 ps; skew 248 ps at SS (150 ps at FF); 142 to 171 ps to the partition pins, 166 to 181 ps inside | t03 `adf64f2` | skew open |
