@@ -30,3 +30,9 @@ Other figures: IR drop 0.38%, power 12.7 mW on the workload, utilization
 (survivors 9, 12 and 96, which the bench now catches; not rerun through the
 tool), 24 gate simulations on the synthesized and final netlists pass. The
 figures went to ``runs/signoff.csv``.
+
+.. image:: ../doc/images/er_channel_routed.png
+   :width: 300
+
+The routed partition: seam pins on the north edge, core-side pins on the
+south, ring pins west and east.

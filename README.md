@@ -76,8 +76,9 @@ those tools is read.
 | `make reset-sim` | the four-state reset simulation |
 
 The flow pins its thread count (8, and 8 for detailed routing), since its
-results repeat exactly only at a fixed count. A clean `make signoff` takes
-about three hours on 15 cores.
+results repeat exactly only at a fixed count. In runs c05 and t03 the partition
+took about 45 minutes to GDS and 45 to sign off, and the top about 70 and 56,
+so a clean `make signoff` takes about four hours.
 
 ## RTL freeze
 
