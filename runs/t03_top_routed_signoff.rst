@@ -94,8 +94,7 @@ seam flops of a partition, spread            4.1 ps      10 ps     met
 ===========================================  ==========  ========  ======
 
 At FF the ``core_clk`` skew over both levels is 150 ps. Its sinks run from
-179 to 427 ps at SS: the top's own registers behind five delay buffers and
-the SRAMs on their leaves are the latest. The seam data switch 26 to 39 ps
+179 to 427 ps at SS; which sinks sit at each end was not traced in this run. The seam data switch 26 to 39 ps
 before the forwarded clock's falling edge at SS, and 2 to 11 ps before it at
 FF, inside the window.
 
