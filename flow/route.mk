@@ -18,10 +18,14 @@ SEAM_LEAF_CELL := BUFx16f_ASAP7_75t_SL
 FORWARD_DELAY_CELL := HB1xp67_ASAP7_75t_R
 FORWARD_PORT_CELL := BUFx4f_ASAP7_75t_R
 # About 24 ps a cell at SS ahead of the top's register tree. With three the
-# top's registers came 40 ps before the partitions' (run t02), with five
-# 20 to 60 ps after them, which spread core_clk over 131 ps (run t07).
+# top's registers came 40 ps before the partitions' (run t02, before the
+# partitions' clock pins had drivers of their own), with five 20 to 60 ps
+# after them, which spread core_clk over 131 ps (run t07). With four they
+# came at 376 to 426 ps against the partitions' 310 to 347 ps, 116.2 ps over
+# both levels (run t13), so the top takes three. The partition has none.
 REGISTER_DELAY_CELL := BUFx4f_ASAP7_75t_R
-REGISTER_TREE_DELAY ?= 4
+REGISTER_TREE_DELAY_blansko_er ?= 3
+REGISTER_TREE_DELAY_er_channel := 0
 # the top's own drivers of the partitions' clock pins, balanced to 6 ps at SS
 PARTITION_CLOCK_CELL := BUFx12f_ASAP7_75t_SL
 PARTITION_CLOCK_FINE_CELL := BUFx2_ASAP7_75t_SL
@@ -60,7 +64,7 @@ eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MA
 eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) FORWARD_PORT_CELL=$(FORWARD_PORT_CELL) \
-  REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY) \
+  REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY_$(1)) \
   PARTITION_CLOCK_CELL=$(PARTITION_CLOCK_CELL) PARTITION_CLOCK_FINE_CELL=$(PARTITION_CLOCK_FINE_CELL) \
   PARTITION_CLOCK_REPEAT=$(PARTITION_CLOCK_REPEAT) PARTITION_CLOCK_TOLERANCE=$(PARTITION_CLOCK_TOLERANCE) \
   HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) FILL_CELLS='$(FILL_CELLS)'
