@@ -431,8 +431,8 @@ letting the seam transmitter start a packet only when the far skid has room
 for all of it and never stop inside one. That changes the seam protocol on
 both dies and the interface document's rules, and is open.
 
-A candidate of that kind is worked out on the branch ``s1-fix`` and is not in
-the built design. The receive path is counted in places of one maximum
+A candidate of that kind was worked out and measured in a working copy that
+was not kept; its code is not in this repository or in the built design. The receive path is counted in places of one maximum
 packet: the skid (28) and the FIFO memory (8) hold four, a head takes one when
 it is captured, and the place comes back once the FIFO's read pointer has
 passed the entry behind the next head. The stop rises with three places

@@ -265,7 +265,7 @@ standard-cell area without taps and fill.
      - :doc:`t08_t10_seam_buffers`
    * - c06a
      - er_channel
-     - ``3fe8d51`` (branch, RTL unchanged)
+     - a working copy that was not kept (RTL unchanged; the same flow changes landed in ``a992142``)
      - output port buffers, views with slew budgets, 50 ps more shift hold at the seam inputs; whole sign-off run
      - +1.9 ps at sign-off (SS, seam capture)
      - 0
