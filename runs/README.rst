@@ -274,6 +274,50 @@ standard-cell area without taps and fill.
      - 0 router violations; DRC and LVS PASS; SIGNOFF FAIL on ``record`` only
      - not recorded
      - :doc:`t08_t10_seam_buffers`
+   * - c07
+     - er_channel
+     - ``30accd6``, signed off again on ``0712d62``
+     - routed and signed off, clone with an empty ``build/``
+     - +3.5 ps at sign-off (SS, ``rxf_pop`` port)
+     - 0
+     - +2.5 ps (shift, FF)
+     - 0
+     - 0 router violations (767 s); SIGNOFF PASS, 27 checks; 28 with ``--release``
+     - not recorded
+     - :doc:`c07_t11_t12_closing`
+   * - t11
+     - blansko_er
+     - ``30accd6``
+     - routed, ECO and sign-off
+     - -25.9 ps routed, +18.9 ps after 293 SLVT swaps (flow's reading)
+     - -220 routed
+     - +7.8 ps at the clock trees
+     - 0
+     - 0 router violations (1,702 s); SIGNOFF FAIL on crossings and electrical
+     - 28,511 cells at placement (66.0%)
+     - :doc:`c07_t11_t12_closing`
+   * - t12
+     - blansko_er
+     - ``fb96c94``, same clone from the clock trees
+     - routed, ECO and sign-off
+     - met at sign-off
+     - 0
+     - -11.7 ps (``scan_out[11]``, shift, FF)
+     - 0
+     - 0 router violations (2,019 s); SIGNOFF FAIL on slack
+     - not recorded
+     - :doc:`c07_t11_t12_closing`
+   * - t13
+     - blansko_er
+     - ``0712d62``, same clone from t12's route
+     - hold ECO in shift on the routed database, sign-off
+     - +16.8 ps at sign-off
+     - 0
+     - +15.6 ps at sign-off
+     - 0
+     - 159 cells added, 317 nets routed again, 0 router violations (689 s); SIGNOFF PASS, 29 checks; 30 with ``--release``
+     - not recorded
+     - :doc:`c07_t11_t12_closing`
 
 Function runs
 -------------
