@@ -822,13 +822,24 @@ the ECO.
        routed database, and no wire moves.
      - full
      - SS and FF together, propagated clocks
+   * - shift hold ECO, top only (``flow/eco_hold.tcl``)
+     - Hold with 30 ps on the routed database after the SLVT ECO, read on
+       its extracted wires. The cells that were there stay put while the new
+       ones are legalized; the nets they touch lose their wires and are
+       routed again, globally and then in detail.
+     - shift
+     - SS and FF together, propagated clocks
 
 Detailed routing and fill add no cell that timing sees, though routing
 replaces the global route's estimate with real wires. So half and shift are
 read only by their hold repair before routing, and TT by no stage. The later
 stages can change those modes' paths unseen. Routing repair buffers and
 resizes on full-rate timing alone, and the SLVT swaps shorten the delays that
-hold rests on. The margins of 25 and 40 ps are kept for that. The flow's
+hold rests on. The margins of 25 and 40 ps are kept for that. At the top the
+route stage's setup repair and the SLVT swaps still shortened shift paths to
+the ports by up to 52 ps (t12), so the routed database takes a last hold
+repair in shift. It adds hold buffers only, to the one database that every
+mode is signed off on; no mode gets a database of its own. The flow's
 two-corner readings of half rate are no judge either, since with SS and FF
 loaded together the divided clocks at the partitions' pins take mixed
 latencies (t02, t03).

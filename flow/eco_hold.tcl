@@ -121,7 +121,20 @@ for {set attempt 1} {1} {incr attempt} {
     set pins [lsort -unique $pins]
     set freed 0
     foreach name $pins {
-        set iterm [$block findITerm [string map {\\ {}} $name]]
+        # The router prints the database's names, escapes and all (t14:
+        # u_iq1.input_flit\[45\]$_DFF_P_/SE), so the name is looked up as
+        # printed, and without its backslashes only if that finds nothing.
+        set iterm NULL
+        foreach candidate [list $name [string map {\\ {}} $name]] {
+            set slash [string last / $candidate]
+            set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+                if {$iterm ne "NULL"} {
+                    break
+                }
+            }
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "DRT-1231 on $name, which names no pin with a net"
         }
