@@ -99,61 +99,106 @@ global_connect
 
 # The router can stop on a pin of an untouched net with no access point
 # (DRT-1231), as it did on a scan-enable pin in t13's first try. That net's
-# wires go too, and the router runs again.
-set route_start [clock seconds]
-set log $level_dir/logs/eco_hold.log
-for {set attempt 1} {1} {incr attempt} {
-    set seen [file size $log]
-    if {![catch {detailed_route -output_drc $level_dir/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        break
-    }
-    if {$attempt >= 4 || ![string match "*DRT-1231*" $message]} {
-        error $message
-    }
-    set handle_log [open $log r]
-    seek $handle_log $seen
-    set text [read $handle_log]
-    close $handle_log
-    set pins {}
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        lappend pins $name
-    }
-    set pins [lsort -unique $pins]
-    set freed 0
-    foreach name $pins {
-        # The router prints the database's names, escapes and all (t14:
-        # u_iq1.input_flit\[45\]$_DFF_P_/SE), so the name is looked up as
-        # printed, and without its backslashes only if that finds nothing.
-        set iterm NULL
-        foreach candidate [list $name [string map {\\ {}} $name]] {
+# wires go too, and the router runs again. A try that ends with violations
+# (t14's second try kept 28, shorts and spacing between new and old nets)
+# sends the nets that the report names back to the router. After four tries
+# the stage fails rather than write a database with violations.
+proc find_named {block kind name} {
+    # The router prints the database's names, escapes and all (t14:
+    # u_iq1.input_flit\[45\]$_DFF_P_/SE), so a name is looked up as printed,
+    # and without its backslashes only if that finds nothing.
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        if {$kind eq "net"} {
+            set found [$block findNet $candidate]
+        } else {
             set slash [string last / $candidate]
             set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+            set found NULL
             if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
-                if {$iterm ne "NULL"} {
-                    break
-                }
+                set found [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
             }
         }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 on $name, which names no pin with a net"
+        if {$found ne "NULL"} {
+            return $found
         }
-        set wire [[$iterm getNet] getWire]
+    }
+    return NULL
+}
+proc free_nets {nets} {
+    set freed 0
+    foreach net $nets {
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr freed
         }
     }
-    if {$freed == 0} {
-        error $message
-    }
-    report_line $handle "detailed route try $attempt stopped on DRT-1231; [llength $pins] pins, $freed nets to route again"
+    return $freed
 }
-set violations 0
-if {[file exists $level_dir/5_4_route_drc.rpt]} {
-    set drc [open $level_dir/5_4_route_drc.rpt r]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
+set route_start [clock seconds]
+set log $level_dir/logs/eco_hold.log
+set drc_file $level_dir/5_4_route_drc.rpt
+set tries 4
+for {set attempt 1} {1} {incr attempt} {
+    set seen [file size $log]
+    file delete -force $drc_file
+    if {[catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]} {
+        if {$attempt >= $tries || ![string match "*DRT-1231*" $message]} {
+            error $message
+        }
+        set handle_log [open $log r]
+        seek $handle_log $seen
+        set text [read $handle_log]
+        close $handle_log
+        set names {}
+        foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            lappend names $name
+        }
+        set nets {}
+        foreach name [lsort -unique $names] {
+            set iterm [find_named $block iterm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "DRT-1231 on $name, which names no pin with a net"
+            }
+            lappend nets [$iterm getNet]
+        }
+        set freed [free_nets [lsort -unique $nets]]
+        if {$freed == 0} {
+            error $message
+        }
+        report_line $handle "detailed route try $attempt stopped on DRT-1231; [llength $names] pins, $freed nets to route again"
+        continue
+    }
+    set violations 0
+    set names {}
+    if {[file exists $drc_file]} {
+        set drc [open $drc_file r]
+        set text [read $drc]
+        close $drc
+        set violations [regexp -all -line {^\s*violation type} $text]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            lappend names $name
+        }
+    }
+    if {$violations == 0} {
+        break
+    }
+    if {$attempt >= $tries} {
+        error "detailed route ended with $violations violations after $attempt tries, see $drc_file"
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [find_named $block net $name]
+        if {$net eq "NULL"} {
+            error "router violation on net $name, which names no net"
+        }
+        lappend nets $net
+    }
+    set freed [free_nets [lsort -unique $nets]]
+    if {$freed == 0} {
+        error "detailed route ended with $violations violations on no net with wires, see $drc_file"
+    }
+    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again"
 }
 report_line $handle "detailed route [expr {[clock seconds] - $route_start}] s, $violations router violations"
 report_line $handle "eco hold: [expr {[clock seconds] - $start}] s"
