@@ -5,9 +5,10 @@ This page is for the team that places ``blansko_er`` in the chip. It gives
 the block's outline, pins, supply, clocks, port timing, the sequences that
 software follows, test access and what is still open. Ports and registers are
 defined in the *Blansko-ER interface* and behaviour in the *Blansko-ER
-specification*. Figures of the top come from run t07 (commit ``c4b10d9``) and
-figures of the partition from run c05 (commit ``b629e4c``). Figures marked
-*estimate* rest on the SRAM's typical-only model (see *Estimates* below).
+specification*. Figures of both levels come from the release build, runs t16
+(the top) and c10 (the partition), both on commit ``2a64286`` from an empty
+``build/``. Figures marked *estimate* rest on the SRAM's typical-only model
+(see *Estimates* below).
 
 .. contents::
    :local:
@@ -39,7 +40,7 @@ negative-unate arc from ``core_clk``, and the seam outputs are clocked by
 ``core_clk`` at the pins. Half rate and shift are to be timed on the netlist
 with the SPEF and the mode's SDC. The SDCs give port budgets against a
 reference register pin of the netlist, so they serve the netlist and not the
-model. The top's model and SDCs read the partition's views of run c05.
+model. The top's model and SDCs read the partition's views of run c10.
 
 Outline
 -------
@@ -49,10 +50,10 @@ Lengths are in um. The origin is the lower left corner of the die.
 ==============  ==================  ==================
 Item            ``blansko_er``      ``er_channel``
 ==============  ==================  ==================
-die             256.608 x 178.200   54.000 x 108.000
-core            254.45 x 176.04     51.84 x 105.84
-utilization     68.9% with macros   63.9%
-standard cells  41,062              21,844
+die             256.608 x 179.550   54.000 x 108.000
+core            254.45 x 177.39     51.84 x 105.84
+utilization     68.8% with macros   64.0%
+standard cells  44,047              21,932
 signal layers   M2 to M7            M2 to M6
 ==============  ==================  ==================
 
@@ -170,8 +171,8 @@ Clocks
 ------
 
 Latencies are from the clock's port, at SS with FF in brackets, from the flat
-clock report of t07, which reads the partitions' netlists inside the top.
-Spread is the latest sink less the earliest.
+clock report of t16 (``make clock-report``), which reads the partitions'
+netlists inside the top. Spread is the latest sink less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -183,47 +184,52 @@ Spread is the latest sink less the earliest.
      - Target
    * - ``core_clk``
      - top pin, 1.0 GHz
-     - 421 ps (246) at the latest sink, an SRAM clock pin (estimate)
-     - 131.1 ps (71.9) among registers over both levels
+     - 391.0 ps (245.7) at the latest sink, a register of the top (estimate)
+     - 61.0 ps (45.0) among registers over both levels, 330 to 391 ps (201
+       to 246)
      - 600 ps, spread 100 ps
    * - ``core_clk`` at the partitions
      - the top's tree
-     - 142 to 176 ps (80 to 114) to the partition pins, then 166 to 182 ps
-       inside
-     - 18.6 to 27.4 ps among a partition's registers
+     - 182.5 to 188.6 ps (106.3 to 117.2) to the partition pins, then 170.1
+       to 172.4 ps (108.8 to 110.1) inside
+     - 22.8 to 23.8 ps (14.4 to 15.9) among a partition's registers
      - 330 ps to the pin, 250 ps inside
    * - ``core_div2_N``
      - divider flop in partition N, half rate only
-     - the dividers at 180 to 219 ps
+     - the dividers at 219 to 225 ps (129 to 140)
      -
      -
    * - ``tx_clkN``
      - forwarded by partition N from its transmit tree
-     - 222 to 237 ps from the partition pin at full rate and 288 to 294 ps at
-       half rate, with the port's edge 118 ps (56) after the seam flops
-     - 20.3 to 29.1 ps at full rate and 14.8 ps at half rate, the seam flops
-       within 4.1 ps
+     - 227.4 to 229.7 ps (142.4 to 143.7) from the partition pin at full
+       rate and 289.8 to 291.2 ps (175.3 to 175.5) at half rate, with the
+       port's edge 156.6 ps (73.9) after the seam flops
+     - 24.5 to 25.5 ps (20.0 at ``tx_clk0``) at full rate and 14.6 ps (12.1)
+       at half rate, the seam flops within 4.1 ps (4.4)
      - 420 ps, spread 80 ps, seam flops 10 ps
    * - ``rx_clkN``
      - seam pin, from the far die
-     - 158 ps (99)
-     - 20.8 ps (14.0)
+     - 157.5 to 157.9 ps (98.8)
+     - 20.7 ps (14.0)
      - 350 ps, spread 80 ps
    * - ``ring_clk``
      - top pin, 100 MHz
-     - 229 to 314 ps (127 to 187)
-     - 85.0 ps (60.3)
+     - 214 to 297 ps (120 to 176)
+     - 83.8 ps (56.3)
      -
    * - ``scan_clk``
      - top pin, 100 MHz, shift only
-     - 287 to 476 ps (169 to 295)
-     - 188.3 ps (126.1)
+     - 282 to 486 ps (149 to 289)
+     - 204.2 ps (140.2)
      -
+
+The dividers sit early on purpose: they start the transmit trees, which must
+reach the seam within 420 ps of the partition pin at half rate too. Their own
+paths meet timing at sign-off.
 
 Every level muxes each clock it receives with ``scan_clk`` under
 ``test_mode``. The seam clocks ``rx_clkN`` pass the top with no cell to the
-partition's entry mux. The spread of ``core_clk`` over both levels misses its
-target at SS (see *Open items*).
+partition's entry mux.
 
 Seam timing
 -----------
@@ -244,9 +250,9 @@ data, at full rate (1.0 ns) and half rate (2.0 ns).
    * - ``soN_*`` switch around each falling edge of ``tx_clkN``, which we meet
      - within 100 ps
      - within 100 ps
-   * - ``soN_*`` as built, before the falling edge (t07)
-     - 26 to 40 ps at SS, 1 to 11 ps at FF
-     - 26 to 40 ps at SS, 1 to 11 ps at FF
+   * - ``soN_*`` as built against the falling edge (t16 clock report)
+     - 19.8 to 33.1 ps before it at SS; 8.1 ps before to 1.0 ps after it at FF
+     - the same
    * - window left for the far die's capture on the rising edge of
        ``tx_clkN``
      - 400 ps setup, 400 ps hold

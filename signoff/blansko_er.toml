@@ -60,10 +60,10 @@ reason = "scan_in is read only in shift mode, where scan_en selects it; in full 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ch*.scan_out", "u_top_node.u_ack_sync.g_bit[0].u_stage2"]
+from = ["u_ch*.scan_out", "u_*_sync*.u_stage2"]
 to = ["scan_out"]
 modes = ["full", "half"]
-reason = "chain ends reach scan_out, which the tester reads only in shift mode; the top's chain 11 ends on a ring_clk flop, the second stage of the ring's acknowledge synchronizer"
+reason = "chain ends reach scan_out, which the tester reads only in shift mode; the top's chain 11 ends on its last ring_clk flop by place, the second stage of one of the ring's synchronizers (the reset's in some layouts, the acknowledge's in others)"
 
 # raw resets into the partitions, each synchronised inside its partition
 [[crossing]]
