@@ -681,14 +681,20 @@ own under it, the two far pins through a repeater halfway, and the early pins
 take delay buffers until all four arrive within 6 ps at SS. At the tree stage
 of t10 they came within 2.6 ps (183.5 to 186.1 ps on placement parasitics)
 with 12 to 27 ps of slew, where the shared buffers had given up to 167 ps.
-Four delay buffers ahead of the top's register tree stand in for the five. Each SRAM's
-two clock pins share one buffer, fed from the net ahead of the nearest register
-leaf, so that the SRAMs are clocked with the registers. Hung on a leaf itself,
-an SRAM drew the leaf out to 75.6 ps of clock slew at TT against 60 (t03).
-``rx_clkN`` runs from its port to the partition's pin with no cell. The spread
-of ``core_clk`` over both levels is 131.1 ps at SS against 100 ps and stays
-open. The full table of clock figures is in the *Blansko-ER integration*,
-section *Clocks*.
+Four delay buffers ahead of the top's register tree stood in for the five
+from t08 to t14, and each SRAM's two clock pins share one buffer, fed from
+the net ahead of the nearest register leaf, so that the SRAMs are clocked
+with the registers. Hung on a leaf itself, an SRAM drew the leaf out to
+75.6 ps of clock slew at TT against 60 (t03). From t12 on the SRAM buffers and
+the top's lockup latch hang one tree level higher still, where in t11 they had
+come 9 to 13 ps after the top's latest register. With four delay buffers the
+top's sinks came at 376 to 426 ps and the partitions' registers at 310 to
+347 ps, 116.2 ps over both levels at SS (t13). With three (t15 on) the top's
+sinks come at 346 to 391 ps and the partitions' registers at 330 to 359 ps:
+61.0 ps at SS and 45.0 ps at FF, and the paths out of the partitions meet
+setup through the route stage's repair and the SLVT ECO.
+``rx_clkN`` runs from its port to the partition's pin with no cell. The full
+table of clock figures is in the *Blansko-ER integration*, section *Clocks*.
 
 Size as built
 ~~~~~~~~~~~~~

@@ -318,6 +318,39 @@ standard-cell area without taps and fill.
      - 159 cells added, 317 nets routed again, 0 router violations (689 s); SIGNOFF PASS, 29 checks; 30 with ``--release``
      - not recorded
      - :doc:`c07_t11_t12_closing`
+   * - c08
+     - er_channel
+     - ``cc48cb1``, clone with an empty ``build/``
+     - routed and signed off
+     - +4.8 ps at sign-off
+     - 0
+     - +2.7 ps at sign-off
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - not recorded
+     - :doc:`t14_t16_release`
+   * - t14
+     - blansko_er
+     - ``cc48cb1``, same clone
+     - routed; stopped in the shift hold ECO
+     - -12.1 ps at global route
+     - -12.1 at global route
+     - +8.3 ps at the clock trees
+     - 0
+     - 0 router violations (880 s); the hold ECO stopped on DRT-1231, and with the fixed lookup ended with 28 violations
+     - not recorded
+     - :doc:`t14_t16_release`
+   * - t15
+     - blansko_er
+     - ``d4b2a72``, clone with an empty ``build/``
+     - three register-tree delay buffers; routed, ECOs, reports, sign-off
+     - +4.4 ps at the clock trees, +12.1 ps at global route, +15.5 ps after the SLVT ECO (flow's reading)
+     - 0
+     - +7.9 ps at the clock trees
+     - 0
+     - 0 router violations (902 s, hold ECO 288 s); sign-off passed 27 checks with slack, DRC and LVS, and failed crossings (chain end renamed), levels and record (the partition's run folder had been emptied by a stopped second run, so its power was missing)
+     - not recorded
+     - :doc:`t14_t16_release`
 
 Function runs
 -------------
