@@ -94,6 +94,6 @@ gate simulations among them, and failed three:
 * ``levels`` and ``record``: a second ``make signoff`` started in the same
   clone was stopped while it ran the partition's sign-off again, which emptied
   the partition's run folder. The top's run then found no run of the
-  partition's own for its GDS, and took no power for the partitions (85.2 mW
-  against 136.0 mW recorded in t13, about four times the partition's
-  12.7 mW less).
+  partition's own for its GDS, and took no power for the partitions: 85.2 mW
+  against 136.0 mW recorded in t13, a difference of four times the
+  partition's 12.7 mW.
