@@ -90,7 +90,9 @@ gate simulations among them, and failed three:
   ``ring_clk`` tree's last flop by place. Both are the second stage of a ring
   synchronizer, so the entry now names ``u_*_sync*.u_stage2`` (commit
   ``5578caf``), and ``signoff run --only crossings`` on t15's database passed
-  with it (10 of 10 items).
+  with it (10 of 10 items). A trial entry of ``u_ring_reset_sync*2`` passed
+  too, so the wildcard spans a dot and the name also covers
+  ``u_top_node.u_ack_sync.g_bit[0].u_stage2``.
 * ``levels`` and ``record``: a second ``make signoff`` started in the same
   clone was stopped while it ran the partition's sign-off again, which emptied
   the partition's run folder. The top's run then found no run of the
