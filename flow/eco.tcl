@@ -8,6 +8,7 @@
 # Extraction drops the router's patches, and a database written after it left
 # 10 M2 patches out of the stream (run t06).
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_names.tcl
 set swaps_file $level_dir/5_3_eco_swaps.tcl
 
 if {[info exists ::env(ECO_APPLY)]} {
@@ -127,33 +128,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # against the cells' 320, though the route stage's repair kept a 35% margin
 # (run t11). Below ECO_SLEW_LIMIT, their drivers take the SLVT twin, which
 # drives harder on the same footprint.
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    set count [sta::max_slew_violation_count]
-    if {$count > 0 && ![llength $pins]} {
-        error "report_check_types shows $count slew violations, and none of its lines parsed"
-    }
-    return [lsort -unique $pins]
-}
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-set over [slew_violators]
+set over [eco_slew_violators]
 set slew_swaps 0
 foreach name $over {
-    set iterm [$block findITerm $name]
+    # The timer prints names without the database's escapes, and a lookup of
+    # them as printed found none of t16's pass-through pins, which the ECO
+    # then left alone at 350 to 358 ps.
+    set iterm [eco_find $block iterm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
+        error "slew violation on $name, which names no pin with a net"
     }
     set net [$iterm getNet]
     set driver [net_driver $net]
-    if {[$net getSigType] eq "CLOCK" || [string match "seam_buffer_*" [$driver getName]]} {
+    if {[$net getSigType] eq "CLOCK" || [eco_constant_net $net] || [string match "seam_buffer_*" [$driver getName]]} {
         continue
     }
     set twin [faster_twin $driver]
@@ -163,7 +151,7 @@ foreach name $over {
         incr slew_swaps
     }
 }
-set left [slew_violators]
+set left [eco_slew_violators]
 report_line $handle [format "slew: %d pins over %s ps, %d drivers to SLVT; %d pins over after: %s" [llength $over] \
     $::env(ECO_SLEW_LIMIT) $slew_swaps [llength $left] [join [lrange $left 0 9] " "]]
 report_line $handle [timing_line "after the slew swaps"]

@@ -1,5 +1,6 @@
 # Hold repair of one mode on the routed database, then routing of what it changed
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_names.tcl
 
 set mode $::env(ECO_HOLD_MODE)
 define_corners SS FF
@@ -45,6 +46,62 @@ foreach inst [$block getInsts] {
 }
 set_level_routing_layers
 global_route -start_incremental
+
+# Slew on the routed wires. The SLVT ECO swaps drivers of nets over the
+# limit, but a driver that is SLVT already keeps its slew, and a swap may not
+# be enough: t16's sign-off found four pins over the cells' 320 ps at SS, on
+# two-pin nets of 110 to 120 um (pass-through bits behind BUFx2, and a
+# repeater behind a BUFx3 of SLVT). Each net still over ECO_SLEW_LIMIT at SS
+# gets a buffer halfway between its driver and the loads over the limit.
+# Clock, seam and constant nets are left alone.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set slew_loads [dict create]
+foreach name [eco_slew_violators] {
+    set iterm [eco_find $block iterm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "slew violation on $name, which names no pin with a net"
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" || [eco_constant_net $net]} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match "seam_buffer_*" [$driver getName]]} {
+        continue
+    }
+    dict lappend slew_loads [$net getName] [list $iterm $name]
+}
+set slew_buffers 0
+dict for {net_name iterms} $slew_loads {
+    set net [$block findNet $net_name]
+    lassign [[net_driver $net] getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $iterms {
+        lassign $load iterm name
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $name]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $iterms]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $iterms]) / 2}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+        -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    # insert_buffer may append a number to the names it is given, so the
+    # buffer is found as the new driver of the loads
+    set buffer [net_driver [[lindex $iterms 0 0] getNet]]
+    if {![string match "eco_slew_buffer_*" [$buffer getName]]} {
+        error "no slew buffer ahead of [lindex $iterms 0 1]; its driver is [$buffer getName]"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr slew_buffers
+}
+set left [llength [eco_slew_violators]]
+report_line $handle "slew: $slew_buffers buffers on nets over $::env(ECO_SLEW_LIMIT) ps at SS (estimated); $left pins over after"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_line $handle [hold_line "repaired, estimated on the new nets"]
 
@@ -103,27 +160,6 @@ global_connect
 # (t14's second try kept 28, shorts and spacing between new and old nets)
 # sends the nets that the report names back to the router. After four tries
 # the stage fails rather than write a database with violations.
-proc find_named {block kind name} {
-    # The router prints the database's names, escapes and all (t14:
-    # u_iq1.input_flit\[45\]$_DFF_P_/SE), so a name is looked up as printed,
-    # and without its backslashes only if that finds nothing.
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-        if {$kind eq "net"} {
-            set found [$block findNet $candidate]
-        } else {
-            set slash [string last / $candidate]
-            set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
-            set found NULL
-            if {$inst ne "NULL"} {
-                set found [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
-            }
-        }
-        if {$found ne "NULL"} {
-            return $found
-        }
-    }
-    return NULL
-}
 proc free_nets {nets} {
     set freed 0
     foreach net $nets {
@@ -156,7 +192,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         set nets {}
         foreach name [lsort -unique $names] {
-            set iterm [find_named $block iterm $name]
+            set iterm [eco_find $block iterm $name]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "DRT-1231 on $name, which names no pin with a net"
             }
@@ -188,7 +224,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set nets {}
     foreach name [lsort -unique $names] {
-        set net [find_named $block net $name]
+        set net [eco_find $block net $name]
         if {$net eq "NULL"} {
             error "router violation on net $name, which names no net"
         }

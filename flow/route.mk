@@ -60,7 +60,9 @@ ECO_SLEW_LIMIT ?= 300
 # shift-mode hold on the routed database, with the nets it touches routed again
 ECO_HOLD_MODE ?= shift
 ECO_HOLD_MARGIN ?= 30
-eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# nets still over ECO_SLEW_LIMIT at SS after the SLVT ECO get this buffer halfway
+ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_R
+eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
 eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) FORWARD_PORT_CELL=$(FORWARD_PORT_CELL) \
@@ -106,7 +108,7 @@ $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/.route.stamp
 
 # SLVT swaps on the routed database, for the levels in ECO_LEVELS
 $(FLOW_BUILD)/$(1)/.eco.stamp: FORCE $(FLOW_BUILD)/$(1)/5_2_route.odb
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl \
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl \
 	  $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) $(eco_settings))
 
 $(FLOW_BUILD)/$(1)/5_3_eco.odb: $(FLOW_BUILD)/$(1)/.eco.stamp
@@ -115,7 +117,7 @@ $(FLOW_BUILD)/$(1)/5_3_eco.odb: $(FLOW_BUILD)/$(1)/.eco.stamp
 	@cat $(FLOW_BUILD)/$(1)/eco_summary.txt
 
 $(FLOW_BUILD)/$(1)/.eco_hold.stamp: FORCE $(FLOW_BUILD)/$(1)/5_3_eco.odb
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_3_eco.odb $(FLOW_BUILD)/$(1)/5_3_eco.spef $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_hold.tcl \
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_3_eco.odb $(FLOW_BUILD)/$(1)/5_3_eco.spef $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_names.tcl \
 	  $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) $(eco_hold_settings))
 
 $(FLOW_BUILD)/$(1)/5_4_eco_hold.odb: $(FLOW_BUILD)/$(1)/.eco_hold.stamp
