@@ -106,6 +106,13 @@ test-layout-figures: $(FLOW_BUILD)/er_channel/final.odb
 	  > $(REPORTS_WORK)/tests/layout_figures.log 2>&1; status=$$?; \
 	  $(call expect_failure,layout_figures wrong level,$(REPORTS_WORK)/tests/layout_figures.log,holds er_channel. not blansko_er)
 
-test-reports: test-flat-timing test-clock-report test-layout-figures
+# a slack item that gives no figure
+test-slack-table:
+	@mkdir -p $(REPORTS_WORK)/tests
+	@python3 $(REPORT_SCRIPTS)/signoff_slack_table.py $(FLOW_ROOT)/tests/cases/slack_report_unparsed.json \
+	  > $(REPORTS_WORK)/tests/slack_table.log 2>&1; status=$$?; \
+	  $(call expect_failure,signoff_slack_table unparsed item,$(REPORTS_WORK)/tests/slack_table.log,unparsed slack item)
 
-.PHONY: flat-timing clock-report layout-figures test-flat-timing test-clock-report test-layout-figures test-reports
+test-reports: test-flat-timing test-clock-report test-layout-figures test-slack-table
+
+.PHONY: flat-timing clock-report layout-figures test-flat-timing test-clock-report test-layout-figures test-slack-table test-reports
