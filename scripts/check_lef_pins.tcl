@@ -106,6 +106,74 @@ proc check_order {side ports lef_order label} {
     return 1
 }
 
+# Ports derived from a hardened block's pins, in the order of those pins. On
+# the final database a top port can reach the block's pin through the seam
+# buffer under it (every seam port but rx_clkN), so a port whose net has no
+# pin of the block is followed through one buffer. Each port's place along
+# the edge is its block pin's centre; the flow's derive_pins, which the
+# floorplan used before the buffers went in, sees only direct nets.
+proc derived_ports {master_name side} {
+    set block [ord::get_db_block]
+    set result {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [block_pins $net $master_name $side]
+        if {![llength $pins]} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![string match "BUF*" [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$other ne $iterm && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                        lappend pins {*}[block_pins [$other getNet] $master_name $side]
+                    }
+                }
+            }
+        }
+        if {[llength $pins] > 1} {
+            fail "[$bterm getName] reaches [llength $pins] pins of $master_name on the $side edge"
+            continue
+        }
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            lappend result [$bterm getName] [microns [expr {$side in {north south} ? $x : $y}]]
+        }
+    }
+    return $result
+}
+
+# the block's pins on a net that stand on the given edge, within a micron of it
+proc block_pins {net master_name side} {
+    set near [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] has no shape"
+            continue
+        }
+        set box [$inst getBBox]
+        set on_side [switch $side {
+            north {expr {[$box yMax] - $y <= $near}}
+            south {expr {$y - [$box yMin] <= $near}}
+            west {expr {$x - [$box xMin] <= $near}}
+            east {expr {[$box xMax] - $x <= $near}}
+        }]
+        if {$on_side} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 set lef_pins [read_lef_pins $lef_file]
 set groups [read_pin_file $pin_file]
 
@@ -143,7 +211,7 @@ foreach group $groups {
             set derived_read 1
         }
         set pairs {}
-        foreach {name along} [derive_pins [dict get $group derive] $side] {
+        foreach {name along} [derived_ports [dict get $group derive] $side] {
             lappend pairs [list $name $along]
         }
         set ports [lmap pair [lsort -real -index 1 $pairs] {lindex $pair 0}]
