@@ -5,10 +5,11 @@ This page is for the team that places ``blansko_er`` in the chip. It gives
 the block's outline, pins, supply, clocks, port timing, the sequences that
 software follows, test access and what is still open. Ports and registers are
 defined in the *Blansko-ER interface* and behaviour in the *Blansko-ER
-specification*. Figures of both levels come from the release build, runs t16
-(the top) and c10 (the partition), both on commit ``2a64286`` from an empty
-``build/``. Figures marked *estimate* rest on the SRAM's typical-only model
-(see *Estimates* below).
+specification*. Figures of both levels come from the release build: run c10
+(the partition), built from an empty ``build/`` on commit ``5578caf``, and run
+t17 (the top), the same clone on commit ``5e2ef04`` rebuilt from the top's ECO
+stages; ``5e2ef04`` changes nothing before those stages. Figures marked
+*estimate* rest on the SRAM's typical-only model (see *Estimates* below).
 
 .. contents::
    :local:
@@ -53,7 +54,7 @@ Item            ``blansko_er``      ``er_channel``
 die             256.608 x 179.550   54.000 x 108.000
 core            254.45 x 177.39     51.84 x 105.84
 utilization     68.8% with macros   64.0%
-standard cells  44,047              21,932
+standard cells  44,005              21,932
 signal layers   M2 to M7            M2 to M6
 ==============  ==================  ==================
 
@@ -85,8 +86,8 @@ Pins
 All signal pins stand on the die edge, 0.2 um deep. The order along each
 edge is that of the committed pin-order files, west to east or south to
 north, and ``make handoff`` checks the abstract LEF against them. The spans
-below are the centres of the first and last pin of each group in the LEFs of
-t07 and c05.
+below are the centres of the first and last pin of each group in the LEFs
+that ``make handoff`` wrote from t17 and c10.
 
 Top
 ~~~
@@ -109,10 +110,10 @@ south  M5     123.95 to 132.25   ``core_clk``, ``ring_clk``, ``scan_clk``, ``cor
                                  ``ring_rst_n``, ``test_mode``, ``scan_en``
 south  M5     135.37 to 186.92   mesh port 2 with ``scan_in[36:47]`` and ``scan_out[36:47]``
 south  M5     201.37 to 252.92   mesh port 3 with ``scan_in[48:59]`` and ``scan_out[48:59]``
-west   M4     7.21 to 53.39      ``pt_in[0:287]``
-west   M4     55.45 to 58.57     ``ring_in[0:7]``
-east   M4     7.21 to 53.39      ``pt_out[0:287]``
-east   M4     55.45 to 58.57     ``ring_out[0:7]``
+west   M4     7.26 to 53.77      ``pt_in[0:287]``
+west   M4     55.88 to 59.00     ``ring_in[0:7]``
+east   M4     7.26 to 53.77      ``pt_out[0:287]``
+east   M4     55.88 to 59.00     ``ring_out[0:7]``
 =====  =====  =================  ================================================================
 
 The north edge has 556 pins, the south 671, the west and east 296 each.
@@ -155,23 +156,24 @@ straps.
 =========  ======================  ===========================================  ================
 Level      Supply pins             Straps                                       IR drop
 =========  ======================  ===========================================  ================
-top        ``VDD``, ``VSS`` on M7  47 straps a rail, 0.544 um wide, every       0.84% VDD,
-                                   5.4 um, over the whole die height (143 pin   0.80% VSS
-                                   shapes a rail)                               (t07, estimate)
-partition  ``VDD``, ``VSS`` on M6  20 straps a rail, 0.288 um wide, every       0.38% (c05)
+top        ``VDD``, ``VSS`` on M7  47 straps a rail, 0.544 um wide, every       0.94% VDD,
+                                   5.4 um, over the whole die height (143 pin   0.85% VSS
+                                   shapes a rail)                               (t17, estimate)
+partition  ``VDD``, ``VSS`` on M6  20 straps a rail, 0.288 um wide, every       0.38% (c10)
                                    5.4 um, across the partition's width
 =========  ======================  ===========================================  ================
 
 The 2% drop that the chip allows is shared out as 1% to each level, since
-the drops of the two levels add. The top's worst drop is at the SRAM clock
-buffer by ``u_iq0``. Power on the bench workload is 134.1 mW at the top
-(t07, estimate) and 12.7 mW in one partition (c05).
+the drops of the two levels add. The top's worst drop is at an SRAM clock
+buffer (``sram_clock_buffer_4``). Power on the bench workload is 136.0 mW at
+the top, the partitions included (t17, estimate), and 12.7 mW in one partition
+(c10).
 
 Clocks
 ------
 
 Latencies are from the clock's port, at SS with FF in brackets, from the flat
-clock report of t16 (``make clock-report``), which reads the partitions'
+clock report of t17 (``make clock-report``), which reads the partitions'
 netlists inside the top. Spread is the latest sink less the earliest.
 
 .. list-table::
@@ -184,43 +186,44 @@ netlists inside the top. Spread is the latest sink less the earliest.
      - Target
    * - ``core_clk``
      - top pin, 1.0 GHz
-     - 391.0 ps (245.7) at the latest sink, a register of the top (estimate)
-     - 61.0 ps (45.0) among registers over both levels, 330 to 391 ps (201
-       to 246)
+     - 363.5 ps (224.3) at the latest sink, a register of the top's
+       pass-through bus (at FF a lockup latch in ``u_ch0``) (estimate)
+     - 39.3 ps (36.4) among registers over both levels, 324 to 364 ps (188
+       to 224)
      - 600 ps, spread 100 ps
    * - ``core_clk`` at the partitions
      - the top's tree
-     - 182.5 to 188.6 ps (106.3 to 117.2) to the partition pins, then 170.1
-       to 172.4 ps (108.8 to 110.1) inside
-     - 22.8 to 23.8 ps (14.4 to 15.9) among a partition's registers
+     - 177.2 to 183.2 ps (103.7 to 114.8) to the partition pins, then 170.0
+       to 172.7 ps (108.2 to 109.5) inside
+     - 22.9 to 24.3 ps (14.0 to 15.6) among a partition's registers
      - 330 ps to the pin, 250 ps inside
    * - ``core_div2_N``
      - divider flop in partition N, half rate only
-     - the dividers at 219 to 225 ps (129 to 140)
+     - the dividers at 215 to 220 ps (127 to 138)
      -
      -
    * - ``tx_clkN``
      - forwarded by partition N from its transmit tree
-     - 227.4 to 229.7 ps (142.4 to 143.7) from the partition pin at full
-       rate and 289.8 to 291.2 ps (175.3 to 175.5) at half rate, with the
-       port's edge 156.6 ps (73.9) after the seam flops
-     - 24.5 to 25.5 ps (20.0 at ``tx_clk0``) at full rate and 14.6 ps (12.1)
-       at half rate, the seam flops within 4.1 ps (4.4)
+     - 228.5 to 231.1 ps (143.0 to 144.3) from the partition pin at full
+       rate and 289.8 to 291.1 ps (175.5 to 175.7) at half rate, with the
+       port's edge 156.7 ps (73.8) after the seam flops
+     - 25.4 to 26.8 ps (18.7 to 20.3) at full rate and 15.0 ps (12.3) at
+       half rate, the seam flops within 4.6 ps (5.0)
      - 420 ps, spread 80 ps, seam flops 10 ps
    * - ``rx_clkN``
      - seam pin, from the far die
-     - 157.5 to 157.9 ps (98.8)
-     - 20.7 ps (14.0)
+     - 158.2 to 158.6 ps (99.4 to 99.6)
+     - 20.6 to 20.7 ps (13.9 to 14.0)
      - 350 ps, spread 80 ps
    * - ``ring_clk``
      - top pin, 100 MHz
-     - 214 to 297 ps (120 to 176)
-     - 83.8 ps (56.3)
+     - 215 to 303 ps (119 to 179)
+     - 88.6 ps (59.9)
      -
    * - ``scan_clk``
      - top pin, 100 MHz, shift only
-     - 282 to 486 ps (149 to 289)
-     - 204.2 ps (140.2)
+     - 289 to 463 ps (160 to 290)
+     - 174.7 ps (130.6)
      -
 
 The dividers sit early on purpose: they start the transmit trees, which must
@@ -250,17 +253,18 @@ data, at full rate (1.0 ns) and half rate (2.0 ns).
    * - ``soN_*`` switch around each falling edge of ``tx_clkN``, which we meet
      - within 100 ps
      - within 100 ps
-   * - ``soN_*`` as built against the falling edge (t16 clock report)
-     - 19.8 to 33.1 ps before it at SS; 8.1 ps before to 1.0 ps after it at FF
+   * - ``soN_*`` as built against the falling edge (t17 clock report)
+     - 18.7 to 33.1 ps before it at SS; 7.7 ps before to 2.0 ps after it at FF
      - the same
    * - window left for the far die's capture on the rising edge of
        ``tx_clkN``
      - 400 ps setup, 400 ps hold
      - 900 ps setup, 900 ps hold
 
-At sign-off the least margin of the outputs against their window is +23.4 ps
-of setup (half rate, FF) and +14.6 ps of hold (SS) at the top's pins (t07),
-and +30 ps after and +32 ps before the edge at the partition's pins (c05).
+At sign-off the least margin of the outputs against their window is +17.2 ps
+of setup (half rate, FF) and +15.3 ps of hold (full and half rate, SS) at the
+top's pins (t17), and +29.7 ps of setup (half rate, FF) and +29.3 ps of hold
+(shift, FF) at the partition's pins (c10).
 
 The far die must capture ``soN_*`` on the rising edge of ``tx_clkN`` at its
 pins and stop sending while it sees ``soN_stop`` high. Flits in flight are
@@ -297,9 +301,9 @@ mesh outputs ``miP_ready``,         ``core_clk``  400 ps (40%)                  
 every port in shift                 ``scan_clk``  5 ns (50%)                             0
 ==================================  ============  =====================================  ===========
 
-Sign-off met every budget at SS, TT and FF in every mode (t07, estimate). The
-flat timing across both levels misses hold on ``pt_in`` by 3.6 ps at SS (see
-*Open items*).
+Sign-off met every budget at SS, TT and FF in every mode (t17, estimate), and
+so did the timing across both levels read flat, at SS and FF (setup +18.0 ps,
+hold +8.2 ps at worst).
 
 Reset and rate switch
 ---------------------
@@ -359,8 +363,8 @@ In the partition the trees follow as ``rx_clk``, transmit, ``core_clk`` and
 bound or a synchronous pair. A lockup latch sits where a chain passes from one
 tree to the next. The top's trees are ``core_clk`` and ``ring_clk``, with the
 lockup latch in chain 11. A shift simulation through all 60 chains of the
-final netlists passes with the seam quiet (t07). Shift timing at sign-off has
-setup +4,009.2 ps at SS and hold +18.8 ps at FF (t07, estimate).
+final netlists passes with the seam quiet (t17). Shift timing at sign-off has
+setup +3,939.9 ps at SS and hold +30.5 ps at FF (t17, estimate).
 
 Estimates
 ---------
@@ -368,8 +372,8 @@ Estimates
 The SRAM (``fakeregfile_128x64``) has a typical view only, which the top reads
 at every corner with 10% derates each way. The figures that rest on it are
 estimates. They are the top's slack in every mode, which covers the paths to
-and from the SRAMs, the ``core_clk`` insertion and spread, whose latest sink
-is an SRAM clock pin, and the top's power and IR drop. The seam figures and
+and from the SRAMs, the ``core_clk`` insertion and spread, which take in
+the SRAM clock pins, and the top's power and IR drop. The seam figures and
 the partition's figures do not rest on it, since no SRAM lies on their paths
 and the partition has none.
 
@@ -379,25 +383,18 @@ Open items
 ================================  =========================================================================
 Item                              State
 ================================  =========================================================================
-top sign-off                      SIGNOFF OPEN with 28 checks passing (t07). The port-buffer item counts
-                                  the 552 seam ports as meeting a partition pin with no buffer, which the
-                                  seam as built does on purpose.
-``core_clk`` spread               131.1 ps at SS among registers over both levels, against 100 ps. The
-                                  partitions' registers come at 290 to 357 ps and the top's at 378 to
-                                  421 ps. At FF it is 71.9 ps and meets.
-flat timing across both levels    Setup -8.4 ps at SS at full and half rate (15 endpoints, from the
-                                  partitions' receive-reset synchronizers into the top), hold -3.6 ps at
-                                  SS on ``pt_in``, and in shift -7.0 ps at SS and -13.3 ps at FF at the
-                                  seam inputs into ``u_ch0``. Sign-off by the partition's views meets
-                                  these paths.
-rebuild                           The routing of t07 predates the last change of the top's SDC (the
-                                  functional-mode bound of ``scan_in``). A clean build would redo the
-                                  top's clock trees and routing and has not been run.
-escape ring with receive paths    The protocol model found no lock at 2 and 3 packets a bridge and did
-                                  not finish at 4, while the lock of the second review needs about 5.
-                                  That 18 free entries are enough for the trickle is not shown.
-mutant 105 of the top             It survives the sign-off run. A proof shows it changes no output of its
-                                  module.
-seam outputs at placement         They miss with ideal clocks (top -36.8 ps, t04) and meet once the trees
-                                  are built (c05, t07).
+escape ring with receive paths    A ring of two bridges of this RTL locks: at full rate when a one-flit
+                                  through packet takes the last free place, and with nine-flit packets
+                                  when one bridge runs at half rate (``make ring-sim-lock``; the models
+                                  find both). A fix has to count a receive path's room in places of the
+                                  ring, which changes the seam protocol on both dies and the one-flit
+                                  rates across the seam, and is not in this design. The *Protocol
+                                  models* page gives the cases and the candidate fix.
+mutant 105 of the top             It survives the sign-off run, whose own proof times out. ``make
+                                  mutant-proof`` proves that it changes no output of its module.
+repeatability                     Builds of the same inputs at the same thread count came out different
+                                  after global placement: the partition's setup at sign-off was +3.1,
+                                  +4.8 and +6.3 ps in three builds (c08 to c10), and the ``core_clk``
+                                  spread 61.0 and 39.3 ps in t15 and t16, whose layout inputs are the
+                                  same. A rebuild gives another layout, which needs its own sign-off.
 ================================  =========================================================================

@@ -699,17 +699,22 @@ table of clock figures is in the *Blansko-ER integration*, section *Clocks*.
 Size as built
 ~~~~~~~~~~~~~
 
-=========  ======  =========  ============  ============
-Level      Plan    Synthesis  Final layout  Hold buffers
-=========  ======  =========  ============  ============
-partition  21,000  19,342     21,844        2,970
-top        16,000  26,072     41,062        12,774
-=========  ======  =========  ============  ============
+=========  ======  =========  ===================  ===================  ============
+Level      Plan    Synthesis  Final layout (t07)   Final layout (t17)   Hold buffers
+                                                                        (t07)
+=========  ======  =========  ===================  ===================  ============
+partition  21,000  19,342     21,844 (c05)         21,932 (c10)         2,970
+top        16,000  26,076     41,062               44,005               12,774
+=========  ======  =========  ===================  ===================  ============
 
-The final figures count the standard cells of the final databases of c05 and
-t07, taps and fill aside, and the hold buffers are the cells that hold repair
-inserted. We now estimate a partition at about 19,300 cells from synthesis and 21,800 in
-layout, and the top at about 26,100 from synthesis and 41,100 in layout.
+The final figures count the standard cells of the final databases, taps and
+fill aside, as ``make layout-figures`` does, and the hold buffers are the
+cells that hold repair inserted in t07 (they were not counted again). The top
+grew by about 3,000 cells from t07 to t17, with the seam port buffers (552),
+the own drivers of the partitions' clock pins and the routed hold and slew
+ECOs. We now estimate a partition at about 19,300 cells from synthesis and
+21,900 in layout, and the top at about 26,100 from synthesis and 44,000 in
+layout.
 
 At synthesis the top is 63% over its estimate because the estimate left out
 the queues' buffers around the SRAMs' read latency (see *Size*). From
@@ -852,21 +857,23 @@ latencies (t02, t03).
 
 What shows that no stage leaves a mode worse than its sign-off allows is the
 sign-off run itself. It times every mode at SS, TT and FF, one mode and corner
-a session, on the final database, after the ECO and the fill. For the top in
-t07 every one of its 54 slack items passes:
+a session, on the final database, after the ECOs and the fill. Each level
+has one final database for all three modes. In the release build every one of
+the slack items passes; setup / hold in ps, from
+``scripts/signoff_slack_table.py``:
 
-=====  =============  =============  =============  =============  =============  =============
-Mode   SS setup       SS hold        TT setup       TT hold        FF setup       FF hold
-=====  =============  =============  =============  =============  =============  =============
-full   +14.2 ps       +39.8 ps       +160.4 ps      +34.7 ps       +208.1 ps      +18.8 ps
-half   +14.2 ps       +39.8 ps       +160.4 ps      +34.7 ps       +208.1 ps      +18.8 ps
-shift  +4,009.2 ps    +31.8 ps       +4,227.2 ps    +30.5 ps       +4,349.2 ps    +18.8 ps
-=====  =============  =============  =============  =============  =============  =============
+=====  =====  ===============  ===============  ===============
+Level  Mode   SS               TT               FF
+=====  =====  ===============  ===============  ===============
+c10    full   +3.1 / +32.5     +65.4 / +36.3    +59.7 / +23.5
+c10    half   +3.1 / +32.5     +35.4 / +36.3    +29.7 / +23.5
+c10    shift  +4209.8 / +12.4  +4339.3 / +9.1   +4401.6 / +3.2
+t17    full   +15.5 / +15.3    +50.7 / +34.3    +47.2 / +22.7
+t17    half   +15.5 / +15.3    +20.7 / +34.3    +17.2 / +22.7
+t17    shift  +3939.9 / +73.6  +4177.5 / +50.7  +4309.8 / +30.5
+=====  =====  ===============  ===============  ===============
 
-These are estimates, since the top reads the SRAM's typical view. The ECO's
-own full-mode reading kept hold at +13.2 ps through its five rounds (t07). The
-partition has no ECO stage, and its sign-off (c05) passed every mode at every
-corner with setup +24.2 ps at worst (full and half, SS) and hold +5.1 ps
-(shift, FF). The timing across both levels read flat is a separate check and
-still misses on a few port and reset paths, as the *Blansko-ER integration*
-lists under *Open items*.
+The top's figures are estimates, since the top reads the SRAM's typical view.
+The partition has no ECO stage. The timing across both levels read flat is a
+separate check (``make flat-timing``); on t17 it meets every mode at SS and FF
+with setup +18.0 ps and hold +8.2 ps at worst (shift, FF).

@@ -328,7 +328,7 @@ standard-cell area without taps and fill.
      - 0
      - SIGNOFF PASS, 27 checks
      - not recorded
-     - :doc:`t14_t16_release`
+     - :doc:`t14_t18_release`
    * - t14
      - blansko_er
      - ``cc48cb1``, same clone
@@ -339,7 +339,7 @@ standard-cell area without taps and fill.
      - 0
      - 0 router violations (880 s); the hold ECO stopped on DRT-1231, and with the fixed lookup ended with 28 violations
      - not recorded
-     - :doc:`t14_t16_release`
+     - :doc:`t14_t18_release`
    * - t15
      - blansko_er
      - ``d4b2a72``, clone with an empty ``build/``
@@ -350,7 +350,7 @@ standard-cell area without taps and fill.
      - 0
      - 0 router violations (902 s, hold ECO 288 s); sign-off passed 27 checks with slack, DRC and LVS, and failed crossings (chain end renamed), levels and record (the partition's run folder had been emptied by a stopped second run, so its power was missing)
      - not recorded
-     - :doc:`t14_t16_release`
+     - :doc:`t14_t18_release`
 
 Function runs
 -------------

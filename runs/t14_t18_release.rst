@@ -1,18 +1,26 @@
-t14 to t16: the skew fix and the release build
+t14 to t18: the skew fix and the release build
 ===============================================
 
-Three clones of the repository, each with an empty ``build/``, ran ``make -j3
+Clones of the repository, each with an empty ``build/``, ran ``make -j3
 signoff`` with the flow's pinned thread counts (8 for every stage and for
 detailed routing, 8 for each sign-off run). The machine had 15 cores and
 47 GB; the clones ran side by side at times.
 
-==========  ==========  =========================================================
-Run         Commit      What it was for
-==========  ==========  =========================================================
+==========  ===========  ========================================================
+Run         Commit       What it was for
+==========  ===========  ========================================================
 c08, t14    ``cc48cb1``  the build of t13's flow from an empty ``build/``
 c09, t15    ``d4b2a72``  three delay buffers ahead of the top's register tree
-c10, t16    ``2a64286``  t15's flow with the hold ECO's two fixes; the release
-==========  ==========  =========================================================
+c10, t16    ``5578caf``  t15's flow with the hold ECO's two fixes and the new
+                         chain-end name: the release clone
+t17         ``5e2ef04``  the same clone, the top rebuilt from its ECO stages
+                         with the slew fixes: the release
+c11, t18    ``5e2ef04``  a second clone from an empty ``build/``
+==========  ===========  ========================================================
+
+Two more clones were stopped during the partition's stages: one on
+``3fd3432`` for the hold ECO's second fix, and one on ``2a64286`` once t15
+showed the chain-end crossing. Neither is recorded further.
 
 c08 and t14
 -----------
@@ -99,3 +107,125 @@ gate simulations among them, and failed three:
   partition's own for its GDS, and took no power for the partitions: 85.2 mW
   against 136.0 mW recorded in t13, a difference of four times the
   partition's 12.7 mW.
+
+c10 and t16
+-----------
+
+Commit ``5578caf`` carries t15's flow, the two fixes of the hold ECO
+(``3fd3432``, ``2a64286``) and the chain-end name. The clone built both levels
+from an empty ``build/``.
+
+The partition (c10) said SIGNOFF PASS with 27 checks: setup +3.1 ps (full and
+half, SS, from the ``rxf_pop`` port), hold +3.2 ps (shift, FF, from
+``scan_in[6]``), 12.68 mW, IR drop 0.38%, mutants 30 of 30 and 20 of 20,
+0 router violations. ``--release`` said SIGNOFF PASS with 28 checks. The
+gate-level rate switch passed at SS and FF: shortest ``tx_clk_mux`` pulse
+495 ps at SS and 497 ps at FF, 3,907 flits checked a corner, and the bypassed
+gate failed as it must.
+
+=======================================  ===================================
+Stage                                    t16
+=======================================  ===================================
+clock trees, setup / hold                +7.4 / +8.1 ps
+global route, setup / hold               -14.6 / +15.9 ps, no overflow
+detailed route                           923 s, 0 router violations
+routed, setup                            -30.3 ps, TNS -594 ps
+SLVT ECO                                 413 cells in two rounds, setup
+                                         +15.5 ps
+shift hold ECO                           27 cells, 54 nets routed again,
+                                         260 s, 0 router violations
+=======================================  ===================================
+
+Flat timing met every mode (setup +18.0 ps, hold +23.5 ps at full rate and
++8.3 ps in shift, both at FF), and the ``core_clk`` spread over both levels
+was 39.3 ps at SS and 36.4 ps at FF. The top's sign-off said SIGNOFF FAIL with
+28 checks passing and one failing, ``electrical``:
+
+* slew at SS in every mode: ``u_pt_east.q[242]/D`` 358.1 ps,
+  ``u_pt_east.q[233]/D`` 350.3 ps, ``place4508/A`` 344.3 ps and
+  ``place4544/A`` 321.0 ps, against 320; at TT ``place4508/A`` at 322.7 ps.
+
+The first two are pass-through bits, each a 120 um net from a ``BUFx2`` of LVT
+to the east register; the third is a 110 um net from a ``BUFx3`` of SLVT. The
+SLVT ECO had found them over its 300 ps and swapped none: it looked the
+timer's names up in the database without the database's escapes
+(``u_pt_east.q\[242\]$_DFF_P_``), found nothing and went on in silence. For the
+third, an SLVT driver has no faster twin.
+
+Commit ``5e2ef04``:
+
+* the ECO stages look names up with and without escapes
+  (``flow/eco_names.tcl``), and fail on a name they can't find;
+* the routed hold ECO puts a ``BUFx4f`` halfway along each net still over
+  300 ps at SS after the swaps (clock, seam and tie nets aside); the buffers
+  are legalized and routed with the hold buffers.
+
+On a copy of t16's routed database the new stages swapped 416 cells (3 more),
+put in 6 slew buffers and 27 hold buffers and routed them with 0 violations
+(303 s).
+
+t17, the release
+----------------
+
+The clone took ``5e2ef04`` (``git pull``) and ran the top's sign-off targets
+again. Content stamps kept everything before the SLVT ECO; the top was rebuilt
+from there and signed off. The partition, whose inputs did not change, kept
+c10's database and sign-off.
+
+=======================================  ===================================
+Stage                                    t17
+=======================================  ===================================
+SLVT ECO                                 416 cells, setup +15.5 ps
+slew buffers                             6 ``BUFx4f``, on the nets over
+                                         300 ps at SS after the swaps
+shift hold ECO                           27 hold buffers; 33 cells, 66 nets
+                                         routed again, 282 s, 0 router
+                                         violations
+=======================================  ===================================
+
+The sign-off run said SIGNOFF PASS with 29 checks passing, ``electrical``
+among them (19 of 19 items). Per mode and corner, setup / hold in ps
+(``scripts/signoff_slack_table.py``; the full table with each worst path is in
+``excerpts/t17_signoff_slack.txt``). With every slack positive, no endpoint
+fails and the total negative slack is 0.
+
+=====  ========  ==============  ==============  ==============
+Level  Mode      SS              TT              FF
+=====  ========  ==============  ==============  ==============
+c10    full      +3.1 / +32.5    +65.4 / +36.3   +59.7 / +23.5
+c10    half      +3.1 / +32.5    +35.4 / +36.3   +29.7 / +23.5
+c10    shift     +4209.8 / +12.4 +4339.3 / +9.1  +4401.6 / +3.2
+t17    full      +15.5 / +15.3   +50.7 / +34.3   +47.2 / +22.7
+t17    half      +15.5 / +15.3   +20.7 / +34.3   +17.2 / +22.7
+t17    shift     +3939.9 / +73.6 +4177.5 / +50.7 +4309.8 / +30.5
+=====  ========  ==============  ==============  ==============
+
+The top's figures rest on the SRAM's typical view and are estimates.
+
+===========================  ================================================
+Check on t17                 Result
+===========================  ================================================
+IR drop                      0.94% on VDD, 0.85% on VSS, at
+                             ``sram_clock_buffer_4`` (estimate)
+power                        136.0 mW on the workload at TT, 110.9 mW of it
+                             in the partitions and SRAMs (estimate)
+routing                      0 router violations, 397,897 um of wire, DRC
+                             and LVS pass
+mutants, coverage            100% and 95% (mutant 105 survives); 99.2% of
+                             lines, 98.7% of branches
+flat timing                  setup +18.0 ps (full and half, SS), hold
+                             +23.5 ps (full and half, FF), +8.2 ps (shift,
+                             FF); TNS 0
+``core_clk`` over both       39.3 ps at SS (324 to 364 ps), 36.4 ps at FF;
+levels                       insertion 363.5 ps
+``tx_clkN``, ``rx_clkN``     every row of the clock report passes
+layout figures               die 46,074 um2, 68.8% with macros, 44,005
+                             cells, SLVT 8.8% (partition 22.0%)
+shift simulation             every chain of the top and its partitions
+                             shifts, the seam stays quiet
+floorplan checks             both levels pass, and the top's failing cases
+                             fail
+===========================  ================================================
+
+``make release-er_channel`` said SIGNOFF PASS with 28 checks on c10's
+database.

@@ -12,29 +12,27 @@ full rate, half rate and scan shift.
 
 ![The routed top](doc/images/blansko_er_routed.png)
 
-The routed top (run t13), 256.6 x 179.55 um: the four partitions under the
-seam pins with their seam buffer rows above them, the eight SRAMs upright in
-the band below, the mesh ports on the south edge and the pass-through bus
-west and east.
+The routed top of release 1.0 (run t17), 256.6 x 179.55 um: the four
+partitions under the seam pins with their seam buffer rows above them, the
+eight SRAMs upright in the band below, the mesh ports on the south edge and
+the pass-through bus west and east.
 
-**Status.** Both levels are signed off. One clone with an empty `build/` ran
-`make -j3 signoff` on commit `30accd6` (c07, t11), then took the top's fixes
-(`fb96c94`, `0712d62`) and ran `make signoff` again in the same clone; content
-stamps kept the partition and the top through placement, and the top was
-rebuilt from its clock trees (t12, t13). On commit `0712d62`: `signoff run`
-says SIGNOFF PASS for `er_channel` (27 checks) and for `blansko_er` (29
-checks: setup +16.8 ps, hold +15.6 ps at worst over full, half and shift at
-SS, TT and FF; power 136.0 mW, an estimate on the SRAM's typical model), and
-`signoff run --release` says SIGNOFF PASS at both levels (28 and 30 checks).
-Flat timing across both levels meets every mode at SS and FF (setup +17.9 ps,
-hold +2.2 ps at worst). Open: the `core_clk` skew over both levels at SS
-(116.2 ps against 100 in t13, 104.7 in t11), the escape-ring lock with
-receive paths (S1, RTL unchanged; a candidate fix is on branch `s1-fix`),
-and the top's mutant 105, all in [signoff/pending](signoff/pending). This is
-not a build of `0712d62` from an empty `build/`, as
-[runs/c07_t11_t12_closing.rst](runs/c07_t11_t12_closing.rst) explains. The
-targets table below still gives the earlier runs' figures where t13 has not
-replaced them.
+**Status.** Release 1.0 passes the `signoff` command at both levels, in full
+rate, half rate and shift at SS, TT and FF, and with `--release`. Every
+numeric target below is met. One item of the function is not: a ring of two
+bridges can lock in the escape ring through its receive paths (S1), and the
+RTL does not fix it, since the fix found changes the seam protocol and cuts
+the one-flit rates across the seam. The top's mutant 105 survives the
+command's run and has a proof of its own. Both are listed in
+[signoff/pending](signoff/pending).
+
+How the release was built: one clone with an empty `build/` ran `make -j3
+signoff` on commit `5578caf` (runs c10 and t16). The partition signed off
+there. The top failed one item, the slew of four pins at SS (321 to 358 ps
+against 320), so commit `5e2ef04` changed the top's two routed ECO stages,
+and the same clone rebuilt the top from those stages and signed it off (t17).
+Nothing ahead of those stages changed. @T18@ The record is
+[runs/t14_t18_release.rst](runs/t14_t18_release.rst).
 
 ## Targets and results
 
@@ -42,29 +40,35 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates.
+typical-only model and are estimates. c10 is the partition built on `5578caf`;
+t17 is the top of the same clone rebuilt on `5e2ef04`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload` (c05 `b629e4c`) | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half` (c05 `b629e4c`) | met |
-| Rate switch under traffic, shortest `tx_clk` phase | 450 ps, no flit lost | at least 500 ps, none lost | bench `rate_switch` (c05 `b629e4c`) | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency` (c05 `b629e4c`) | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: setup +24.2 ps, hold +5.1 ps at worst; seam window 30 ps after and 32 ps before the forwarded clock's edge; DRC and LVS pass; 0 router violations | c05 `b629e4c` | closed |
-| Partition IR drop, power | at most 1% | 0.38%; 12.7 mW on the workload at TT | c05 `b629e4c` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 93.3% and 95.0% in the signed-off run, 100% and 100% when the mutants were run again on the same draw with the bench's new checks | c05 `b629e4c`; m03 | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass: setup +14.2 ps (SS), hold +18.8 ps (FF) at worst over full, half and shift; output windows met; IR drop 0.84% (VDD), 0.80% (VSS); DRC (0 violations), LVS, crossings, parasitics, clocks, power (134.1 mW, an estimate on the SRAMs' typical model), mutants (100%, 95% in control), coverage (99.2% / 98.7%), 24 gate simulations; open: port buffers at the 552 seam ports (`tool:` row) | t07 `c4b10d9` | open |
-| Top routing | no overflow, no violations | 0 overflow at global route (M6 31.4%, M7 3.2%), 0 router violations, LVS and DRC pass | t07 `c4b10d9` (routing of t05) | met |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup -8.4 ps at SS (15 endpoints, partitions' receive-reset synchronizers into the top); hold -3.6 ps at SS (`pt_in`), -13.3 ps at FF in shift (seam inputs into `u_ch0`); no path inside either level misses | t07 `c4b10d9` | open |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 421 ps; skew among registers 131.1 ps at SS (290 to 421 ps), 71.9 ps at FF; the four dividers 180 to 219 ps (241.5 ps over all sinks); 142 to 176 ps to the partition pins, 166 to 182 ps inside | t07 `c4b10d9` | skew at SS open |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 222 to 237 ps at full rate, 288 to 294 ps at half rate (SS); skew 20 to 29 ps; seam flops within 4.1 ps; seam data 26 to 40 ps before the forwarded clock's falling edge | t07 `c4b10d9` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 158 ps, skew 21 ps (SS) | t07 `c4b10d9` | met |
-| Outline, partition | 2:1, 58% at placement | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um (5,487 um2); 63.9% routed | c05 `b629e4c` | met |
-| Outline, top | band of about 60 um under the partitions | die 256.6 x 178.2 um (45,728 um2), core 254.4 x 176.0 um (44,793 um2); band 69.1 um; 68.9% with macros | t07 `c4b10d9` | met; the band grew for routing (g01, g02) |
-| Channels between partitions | at most 12 um | 12.0 um | r02 `6cc3690` | met |
-| Cells, partition / top (limits 42,000 / 32,000) | plan 21,000 / 16,000 | 19,342 / 26,072 at synthesis | r02 `6cc3690` | within the limits; the top is 63% over its estimate |
-| SLVT share | at most 25% | partition 22.1%, top 8.4% of standard cells | c05 `b629e4c`, t07 `c4b10d9` | met |
-| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through all 60 chains of the final netlists, seam quiet | s01 `ad8ab42`, c05 and t07 | met |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c10 `5578caf` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c10 `5578caf` | met |
+| One-flit packets across the seam, through and entering | about 0.5 and 0.33 flit a cycle (plan) | 750 and 500 per 1000 cycles | bench, c10 `5578caf` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 495 ps (SS) and 497 ps (FF), `tx_clk` 497 ps and 494 ps; 3,907 flits checked a corner, none lost or doubled | `make rate-switch-gls`, c10 `5578caf` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c10 `5578caf` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +3.1 ps, hold +3.2 ps at worst; seam outputs at least +29.7 ps of setup (half, FF) and +29.3 ps of hold (shift, FF) in their window; DRC and LVS pass; 0 router violations | c10 `5578caf` | closed |
+| Partition IR drop, power | at most 1% a level | 0.38%; 12.7 mW on the workload at TT | c10 `5578caf` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 100% (30 of 30) and 100% (20 of 20) | c10 `5578caf` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (@TOP_REL@ with `--release`): setup +15.5 ps (full and half, SS), hold +15.3 ps (full and half, SS, a seam output), +22.7 ps at FF and +30.5 ps in shift; seam outputs in their window; electrical, DRC, LVS, crossings; power 136.0 mW on the workload (estimate) | t17 `5e2ef04` | closed |
+| Top IR drop | at most 1% a level | 0.94% (VDD), 0.85% (VSS), at an SRAM clock buffer (estimate) | t17 `5e2ef04` | met |
+| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.7%; 100% (30 of 30) and 95% (19 of 20; mutant 105 listed) | t17 `5e2ef04` | met |
+| Top routing | no overflow, no violations | 0 overflow at global route (M6 32.3%, M7 3.8%), 0 router violations in routing and in the routed ECO, 397,897 um of wire | t16, t17 | met |
+| One routed database for all three modes | no mode-specific database | each level's sign-off times full, half and shift on its one final database | c10, t17 | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +18.0 ps (full and half, SS); hold +23.5 ps (full and half, FF), +8.2 ps (shift, FF); TNS 0 everywhere | t17 `5e2ef04` | met |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 363.5 ps; skew among registers 39.3 ps at SS (324 to 364 ps), 36.4 ps at FF; the four dividers 215 to 220 ps; 177 to 183 ps to the partition pins, 170 to 173 ps inside | t17 `5e2ef04` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 228.5 to 231.1 ps at full rate, 289.8 to 291.1 ps at half rate (SS); skew 25.4 to 26.8 ps and 15.0 ps; seam flops within 4.6 ps; seam data 18.7 to 33.1 ps before the forwarded clock's falling edge | t17 `5e2ef04` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 158.2 to 158.6 ps, skew 20.7 ps (SS) | t17 `5e2ef04` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um; 58.0% at placement, 64.0% routed | c10 `5578caf` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2), core 254.45 x 177.39 um; 68.8% with macros | t17 `5e2ef04` | met |
+| Channels between partitions | at most 12 um | 12.0 um (partitions 54 um wide at x 2.16, 68.16, 134.16, 200.16 um) | DEF of t17 `5e2ef04` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | 19,342 / 26,076 at synthesis; 21,932 / 44,005 in the final layouts | c10, t17 | within the limits; the top is 63% over its estimate |
+| SLVT share | at most 25% | partition 22.0%, top 8.8% of standard cells | c10, t17 | met |
+| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through all 60 chains of the final netlists, seam quiet | c10, t17 | met |
+| Escape ring with receive paths | no lock | a ring of two bridges locks (`make ring-sim-lock`, `make model-findings`) | RTL `6cc3690` | open |
 
 ## Using it
 
