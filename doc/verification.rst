@@ -234,7 +234,10 @@ Results
 ~~~~~~~
 
 From ``make rate-switch-gls`` on commit ``a67f554`` with this test's files
-added, on the final netlist of run c05 (3 minutes 43 seconds):
+added, on the final netlist of run c05 (3 minutes 43 seconds). The release
+build's netlist (c10, commit ``5578caf``) gave the same pulse widths, counts
+and flits at both corners except the longest period (6.573 ns at SS, 6.536 ns
+at FF), and the bypassed gate failed there too:
 
 ========================================  ===========  ===========
 Figure                                    SS           FF

@@ -351,6 +351,39 @@ standard-cell area without taps and fill.
      - 0 router violations (902 s, hold ECO 288 s); sign-off passed 27 checks with slack, DRC and LVS, and failed crossings (chain end renamed), levels and record (the partition's run folder had been emptied by a stopped second run, so its power was missing)
      - not recorded
      - :doc:`t14_t18_release`
+   * - c10
+     - er_channel
+     - ``5578caf``, clone with an empty ``build/``
+     - routed and signed off; the release's partition
+     - +3.1 ps at sign-off (``rxf_pop`` port, SS)
+     - 0
+     - +3.2 ps (shift, FF)
+     - 0
+     - 0 router violations; SIGNOFF PASS, 27 checks; 28 with ``--release``
+     - 3,476 (21,932 cells)
+     - :doc:`t14_t18_release`
+   * - t16
+     - blansko_er
+     - ``5578caf``, same clone
+     - routed, ECOs, sign-off
+     - -14.6 ps at global route, -30.3 ps routed, +15.5 ps after 413 SLVT swaps (flow's reading)
+     - -594 routed
+     - +8.1 ps at the clock trees
+     - 0
+     - 0 router violations (923 s, hold ECO 260 s); SIGNOFF FAIL on electrical (slew of 4 pins at 321 to 358 ps)
+     - not recorded
+     - :doc:`t14_t18_release`
+   * - t17
+     - blansko_er
+     - ``5e2ef04``, same clone from the top's ECO stages
+     - ECOs with the slew fixes, sign-off, release, hand-off; release 1.0
+     - +15.5 ps at sign-off
+     - 0
+     - +15.3 ps at sign-off
+     - 0
+     - 6 slew and 27 hold buffers, 0 router violations (282 s); SIGNOFF PASS, 29 checks; 30 with ``--release``
+     - 44,005 cells (SLVT 8.8%)
+     - :doc:`t14_t18_release`
 
 Function runs
 -------------

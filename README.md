@@ -53,7 +53,7 @@ t17 is the top of the same clone rebuilt on `5e2ef04`.
 | Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +3.1 ps, hold +3.2 ps at worst; seam outputs at least +29.7 ps of setup (half, FF) and +29.3 ps of hold (shift, FF) in their window; DRC and LVS pass; 0 router violations | c10 `5578caf` | closed |
 | Partition IR drop, power | at most 1% a level | 0.38%; 12.7 mW on the workload at TT | c10 `5578caf` | met |
 | Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 100% (30 of 30) and 100% (20 of 20) | c10 `5578caf` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (@TOP_REL@ with `--release`): setup +15.5 ps (full and half, SS), hold +15.3 ps (full and half, SS, a seam output), +22.7 ps at FF and +30.5 ps in shift; seam outputs in their window; electrical, DRC, LVS, crossings; power 136.0 mW on the workload (estimate) | t17 `5e2ef04` | closed |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`): setup +15.5 ps (full and half, SS), hold +15.3 ps (full and half, SS, a seam output), +22.7 ps at FF and +30.5 ps in shift; seam outputs in their window; electrical, DRC, LVS, crossings; power 136.0 mW on the workload (estimate) | t17 `5e2ef04` | closed |
 | Top IR drop | at most 1% a level | 0.94% (VDD), 0.85% (VSS), at an SRAM clock buffer (estimate) | t17 `5e2ef04` | met |
 | Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.7%; 100% (30 of 30) and 95% (19 of 20; mutant 105 listed) | t17 `5e2ef04` | met |
 | Top routing | no overflow, no violations | 0 overflow at global route (M6 32.3%, M7 3.8%), 0 router violations in routing and in the routed ECO, 397,897 um of wire | t16, t17 | met |
@@ -83,17 +83,63 @@ those tools is read.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, and the reset simulation and its failing case |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, the reset simulation, and the floorplan and scan check of both levels with the top's failing cases |
-| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; the top's include its ECO stage (`make eco-blansko_er`: cells on setup-failing paths to their SLVT twins on the routed database) |
+| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; the top's include its two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again |
 | `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make reset-sim` | the four-state reset simulation |
+| `make release` | `signoff run --release` on both final layouts |
+| `make handoff` | the hand-off views of both levels into `build/handoff` (see *Release 1.0*) |
 
-The flow pins its thread count (8, and 8 for detailed routing), since its
-results repeat exactly only at a fixed count. The partition took about 45
-minutes to GDS and 45 to sign off (c05); the top about 63 minutes from its
-floorplan to routing (t05), 10 for the ECO and the stream, and 55 to sign off
-on 11 cores (t07). A clean `make signoff` takes about four hours. `.ci/run`
-passed in a clean clone with an empty HOME in 17 minutes (commit `c4b10d9`; later commits change only documents, run records and `signoff/pending`).
+The flow pins its thread count (8, and 8 for detailed routing). Its results
+still do not repeat exactly here: three builds of the same partition inputs
+signed off at +3.1, +4.8 and +6.3 ps of setup (c08 to c10), so a rebuild gives
+another layout, which needs its own sign-off. On this machine (15 cores) a
+clean `make -j3 signoff` took 81 minutes to the top's sign-off (c10, t16),
+the top's rebuild from its ECO stages and sign-off 39 minutes (t17), and
+`make release handoff` about 35 minutes more. `.ci/run` passed in a clean clone
+with an empty HOME in 613 s on commit `5578caf`; later commits change the
+top's ECO stages, the hand-off pin check, a report script and documents, none
+of which CI runs.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit `5e2ef04`, built as described
+under *Status* (runs c10 and t17), with the hand-off pin check of `0ea6a22`.
+Later commits change documents, run records and report scripts only.
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `er_channel` | SIGNOFF PASS, 27 checks (c10) | SIGNOFF PASS, 28 checks |
+| `blansko_er` | SIGNOFF PASS, 29 checks (t17) | SIGNOFF PASS, 30 checks |
+
+`make handoff` writes, for each level, into `build/handoff/LEVEL/`: the GDS,
+the abstract LEF (checked against the committed pin order in
+`flow/pins/LEVEL.pins`), the gate-level netlist, the SPEF (one extraction
+serves SS, TT and FF), Liberty timing models at SS, TT and FF, each from a
+session of its own and without a driving cell, the SDC of full rate, half rate
+and shift, and `manifest.txt` with each file's size and SHA-256. None of them is
+committed.
+
+The release run's `make handoff` wrote these files, and its pin check passed
+both LEFs (1,819 pins of the top, 324 of the partition) and failed the
+partition's pin file with two seam pins swapped, as it should:
+
+| File | `blansko_er` (bytes) | `er_channel` (bytes) |
+|---|---|---|
+| `LEVEL.gds` | 117,037,716 | 33,606,334 |
+| `LEVEL.lef` | 285,895 | 49,964 |
+| `LEVEL.v` | 19,498,696 | 5,466,884 |
+| `LEVEL.spef` | 80,758,282 | 39,134,423 |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | 1,499,562, 1,496,381, 1,494,974 | 273,962, 273,458, 273,177 |
+| `LEVEL_full.sdc`, `_half.sdc`, `_shift.sdc` | 717,410, 718,722, 769,940 | 124,272, 124,621, 140,709 |
+
+The kit's SRAM has no layout, so its cells in the top's GDS are empty.
+
+To rebuild the release: clone commit `5e2ef04` or later,
+link `build/` to an empty folder, and run `make -j3 signoff release handoff`;
+the layouts will differ in detail, as above, and need their own sign-off.
+[doc/integration.rst](doc/integration.rst) is the integration note for the chip
+team.
 
 ## RTL freeze
 
@@ -106,6 +152,7 @@ Build results go to `build/`, which is never committed.
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan and clocking
+- [doc/integration.rst](doc/integration.rst): outline, pins, supply, clocks, budgets and open items for the chip team
 - [doc/interface.rst](doc/interface.rst): ports and registers
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/models.rst](doc/models.rst): the protocol models and their findings
