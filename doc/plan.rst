@@ -689,10 +689,11 @@ with the registers. Hung on a leaf itself, an SRAM drew the leaf out to
 the top's lockup latch hang one tree level higher still, where in t11 they had
 come 9 to 13 ps after the top's latest register. With four delay buffers the
 top's sinks came at 376 to 426 ps and the partitions' registers at 310 to
-347 ps, 116.2 ps over both levels at SS (t13). With three (t15 on) the top's
-sinks come at 346 to 391 ps and the partitions' registers at 330 to 359 ps:
-61.0 ps at SS and 45.0 ps at FF, and the paths out of the partitions meet
-setup through the route stage's repair and the SLVT ECO.
+347 ps, 116.2 ps over both levels at SS (t13). With three the top's sinks
+came at 346 to 391 ps and the partitions' registers at 330 to 359 ps, 61.0 ps
+at SS and 45.0 ps at FF (t15); in the release build both sets come at 324 to
+364 ps, 39.3 ps at SS and 36.4 ps at FF (t17). The paths out of the
+partitions meet setup through the route stage's repair and the SLVT ECO.
 ``rx_clkN`` runs from its port to the partition's pin with no cell. The full
 table of clock figures is in the *Blansko-ER integration*, section *Clocks*.
 

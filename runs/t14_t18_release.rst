@@ -229,3 +229,25 @@ floorplan checks             both levels pass, and the top's failing cases
 
 ``make release-er_channel`` said SIGNOFF PASS with 28 checks on c10's
 database.
+
+Release 1.0
+-----------
+
+The clone then took ``0ea6a22``, whose hand-off pin check follows a seam port
+through its buffer (the check had derived only the four ``rx_clkN`` and
+failed the top's LEF on the first try), and ran ``make -j2
+release-blansko_er handoff``:
+
+* ``signoff run signoff/blansko_er.toml --release``: SIGNOFF PASS, 30 checks.
+* ``make handoff``: every view of both levels, the LEF pin check passing both
+  LEFs (1,819 and 324 pins) and failing the partition's pin file with two
+  seam pins swapped, as it should. The files and their sizes are in the
+  README's *Release 1.0*.
+
+The reset simulation passed (500 samples, no unknown control output), and
+``make picture-er_channel picture-blansko_er`` drew the pictures in
+``doc/images``.
+
+.. image:: ../doc/images/blansko_er_routed.png
+
+.. image:: ../doc/images/er_channel_routed.png
