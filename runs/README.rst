@@ -384,6 +384,28 @@ standard-cell area without taps and fill.
      - 6 slew and 27 hold buffers, 0 router violations (282 s); SIGNOFF PASS, 29 checks; 30 with ``--release``
      - 44,005 cells (SLVT 8.8%)
      - :doc:`t14_t18_release`
+   * - c11
+     - er_channel
+     - ``5e2ef04``, clone with an empty ``build/``
+     - routed and signed off
+     - +4.0 ps at sign-off
+     - 0
+     - +2.3 ps (shift, FF)
+     - 0
+     - 0 router violations; SIGNOFF PASS, 27 checks
+     - 21,932 cells
+     - :doc:`t14_t18_release`
+   * - t18
+     - blansko_er
+     - ``5e2ef04``, same clone
+     - routed, ECOs, sign-off; ``make signoff`` exit 0
+     - +18.5 ps at sign-off
+     - 0
+     - +15.6 ps at sign-off
+     - 0
+     - 0 router violations; SIGNOFF PASS, 29 checks
+     - 44,016 cells (SLVT 8.4%)
+     - :doc:`t14_t18_release`
 
 Function runs
 -------------

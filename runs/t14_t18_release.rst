@@ -251,3 +251,38 @@ The reset simulation passed (500 samples, no unknown control output), and
 .. image:: ../doc/images/blansko_er_routed.png
 
 .. image:: ../doc/images/er_channel_routed.png
+
+c11 and t18, the clean build of the release commit
+--------------------------------------------------
+
+A second clone built commit ``5e2ef04`` from an empty ``build/`` with one
+``make -j3 signoff`` (86 minutes, beside t17's release runs). It ended with
+exit status 0: every target of ``make signoff`` passed.
+
+===========================  ================================================
+Check on c11 and t18         Result
+===========================  ================================================
+``er_channel`` sign-off      SIGNOFF PASS, 27 checks: setup +4.0 ps, hold
+                             +2.3 ps (shift, FF); 12.68 mW; IR 0.38%
+``blansko_er`` sign-off      SIGNOFF PASS, 29 checks: setup +18.5 ps, hold
+                             +15.6 ps; 135.8 mW and IR 0.93% (estimates);
+                             394,632 um of wire, 0 router violations
+SLVT ECO, hold ECO           297 swaps; 1 slew buffer, 145 cells added,
+                             288 nets routed again, 0 router violations
+flat timing                  setup +20.9 ps (full and half, SS); hold
+                             +23.3 ps (full, FF), +0.6 ps (shift, FF, from
+                             ``scan_in[18]`` into ``u_ch0``'s skid)
+``core_clk`` over both       72.6 ps at SS, 56.3 ps at FF; insertion 389.0 ps
+levels
+layout figures               44,016 cells at the top, SLVT 8.4% (partition
+                             22.0%)
+own scripts                  shift and reset simulations, gate-level rate
+                             switch (shortest pulse 494 ps at SS, 497 ps at
+                             FF), floorplan and scan checks, and the failing
+                             case of each, all as expected
+===========================  ================================================
+
+The figures differ from t17's, though the inputs of every stage but the top's
+ECOs are the same: the flow does not repeat exactly on this machine. The
+shift hold of the partition's ``scan_in`` pins at FF is the thinnest margin in
+both builds (+2.3 and +3.2 ps inside the partition, +0.6 and +8.2 ps flat).

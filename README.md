@@ -31,7 +31,17 @@ signoff` on commit `5578caf` (runs c10 and t16). The partition signed off
 there. The top failed one item, the slew of four pins at SS (321 to 358 ps
 against 320), so commit `5e2ef04` changed the top's two routed ECO stages,
 and the same clone rebuilt the top from those stages and signed it off (t17).
-Nothing ahead of those stages changed. @T18@ The record is
+Nothing ahead of those stages changed. A second clone then built commit
+`5e2ef04` from an empty `build/` with one `make -j3 signoff` (runs c11 and
+t18, 86 minutes): SIGNOFF PASS at both levels (27 and 29 checks) and every
+own script passing (flat timing, clock report, outlines, utilization and SLVT
+share, the shift simulation through every chain, the reset simulation, the
+gate-level rate switch, the floorplan and scan checks, each with its failing
+case). Its layout differs in detail from t17's, as every rebuild here does:
+setup +18.5 ps and hold +15.6 ps at the top's sign-off, `core_clk` spread
+72.6 ps at SS, flat hold +0.6 ps in shift at FF. The release's `--release` runs
+and hand-off come from t17, and the targets table gives t17's figures. The
+record is
 [runs/t14_t18_release.rst](runs/t14_t18_release.rst).
 
 ## Targets and results
