@@ -397,4 +397,12 @@ repeatability                     Builds of the same inputs at the same thread c
                                   +4.8 and +6.3 ps in three builds (c08 to c10), and the ``core_clk``
                                   spread 61.0 and 39.3 ps in t15 and t16, whose layout inputs are the
                                   same. A rebuild gives another layout, which needs its own sign-off.
+shift hold at ``scan_in``         The thinnest margin of the design: shift hold at FF from the
+                                  partition's ``scan_in`` pins into its skid buffer, +3.2 ps at the
+                                  partition's sign-off and +8.2 ps flat in c10 and t17, +2.3 and +0.6 ps
+                                  in the second build (c11, t18). Both meet; a tester's scan-in timing
+                                  should keep to the SDC's budget.
+routed hold ECO                   On t14's database the ECO's detailed route ended with 28 violations in
+                                  each of four tries, and the stage failed as it is written to. The
+                                  cause was not traced; no later build met it.
 ================================  =========================================================================
