@@ -286,3 +286,13 @@ The figures differ from t17's, though the inputs of every stage but the top's
 ECOs are the same: the flow does not repeat exactly on this machine. The
 shift hold of the partition's ``scan_in`` pins at FF is the thinnest margin in
 both builds (+2.3 and +3.2 ps inside the partition, +0.6 and +8.2 ps flat).
+
+The same clone then ran ``make -j2 release`` and, after a ``git pull`` of
+``0ea6a22`` for the hand-off pin check, ``make handoff``. ``er_channel`` said
+SIGNOFF PASS with 28 checks. ``blansko_er`` passed 29 checks and failed
+``record``: "runs/signoff.csv must have the columns name, figure and value".
+The pull had left a merge conflict in the clone's ``runs/signoff.csv`` (its
+own ``--record`` figures against the committed ones) while the run read it.
+That item was not run again. ``make handoff`` wrote every view and its pin
+check passed both LEFs and failed the swapped case, as it should; before the
+pull, the check of ``5e2ef04`` had failed the top's LEF as in t17's first try.

@@ -39,9 +39,13 @@ share, the shift simulation through every chain, the reset simulation, the
 gate-level rate switch, the floorplan and scan checks, each with its failing
 case). Its layout differs in detail from t17's, as every rebuild here does:
 setup +18.5 ps and hold +15.6 ps at the top's sign-off, `core_clk` spread
-72.6 ps at SS, flat hold +0.6 ps in shift at FF. The release's `--release` runs
-and hand-off come from t17, and the targets table gives t17's figures. The
-record is
+72.6 ps at SS, flat hold +0.6 ps in shift at FF. On that clone `make release`
+said SIGNOFF PASS for `er_channel` (28 checks) and, for `blansko_er`, passed
+29 checks and failed `record`, because `runs/signoff.csv` held a merge
+conflict of ours at that moment (a `git pull` into the clone during the run);
+`make handoff` passed there too, with the pin check of `0ea6a22`. The
+release's `--release` runs and hand-off are t17's, and the targets table
+gives t17's figures. The record is
 [runs/t14_t18_release.rst](runs/t14_t18_release.rst).
 
 ## Targets and results
