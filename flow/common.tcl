@@ -246,13 +246,16 @@ proc report_vt_mix {handle} {
         [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0}] $total]
 }
 
+# Database handles carry addresses, so lists of them are put in name order
+# before they are walked; a walk in address order changes the database from
+# run to run.
 proc sort_by_name {objects} {
     set pairs {}
     foreach object $objects {
         lappend pairs [list [$object getName] $object]
     }
     set sorted {}
-    foreach pair [lsort -dictionary -index 0 $pairs] {
+    foreach pair [lsort -dictionary -unique -index 0 $pairs] {
         lappend sorted [lindex $pair 1]
     }
     return $sorted

@@ -246,7 +246,7 @@ foreach pin $sram_clock_pins {
 }
 set sram_count 0
 dict for {sram pins} $by_sram {
-    set roots [lsort -unique [lmap pin $pins {lindex $pin 1}]]
+    set roots [sort_by_name [lmap pin $pins {lindex $pin 1}]]
     if {[llength $roots] != 1} {
         error "$sram has clock pins on [llength $roots] clock nets"
     }
@@ -343,7 +343,7 @@ if {$design eq "blansko_er"} {
         lappend shared $driver
         lappend feeds [[$driver findITerm A] getNet]
     }
-    set feeds [lsort -unique $feeds]
+    set feeds [sort_by_name $feeds]
     if {[llength $feeds] != 1} {
         error "the partitions' clock buffers hang on [llength $feeds] nets, expected one"
     }
@@ -377,7 +377,7 @@ if {$design eq "blansko_er"} {
         $driver setPlacementStatus PLACED
         incr count
     }
-    foreach driver [lsort -unique $shared] {
+    foreach driver [sort_by_name $shared] {
         set net [[$driver findITerm Y] getNet]
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
             odb::dbInst_destroy $driver

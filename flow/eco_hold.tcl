@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set touched [lsort -unique $touched]
+set touched [sort_by_name $touched]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -198,7 +198,7 @@ for {set attempt 1} {1} {incr attempt} {
             }
             lappend nets [$iterm getNet]
         }
-        set freed [free_nets [lsort -unique $nets]]
+        set freed [free_nets [sort_by_name $nets]]
         if {$freed == 0} {
             error $message
         }
@@ -230,7 +230,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         lappend nets $net
     }
-    set freed [free_nets [lsort -unique $nets]]
+    set freed [free_nets [sort_by_name $nets]]
     if {$freed == 0} {
         error "detailed route ended with $violations violations on no net with wires, see $drc_file"
     }

@@ -300,7 +300,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_file
 
 # ties without loads
-foreach net [lsort -unique $released_nets] {
+foreach net [sort_by_name $released_nets] {
     set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
