@@ -246,7 +246,7 @@ foreach pin $sram_clock_pins {
 }
 set sram_count 0
 dict for {sram pins} $by_sram {
-    set roots [sort_by_name [lmap pin $pins {lindex $pin 1}]]
+    set roots [lsort -unique [lmap pin $pins {lindex $pin 1}]]
     if {[llength $roots] != 1} {
         error "$sram has clock pins on [llength $roots] clock nets"
     }

@@ -6,6 +6,7 @@ MODEL_TIME := 300
 MODEL_THREADS := 4
 MODELS := seam_link escape_ring escape_ring_rx
 MODELS += escape_ring_lock
+MODELS += escape_ring_places
 
 RUMUR_FLAGS := --deadlock-detection off --pack-state off --threads $(MODEL_THREADS)
 
@@ -26,6 +27,8 @@ $(MODEL_OUT)/%.result: $(MODEL_SRC)/%.m
 # Variants that break a rule of the plan; each must end in a counterexample.
 FINDINGS := seam_link_trickle16 escape_ring_inject_through escape_ring_continue_turn
 FINDINGS += escape_ring_lock_mixed_rate escape_ring_lock_short_head
+FINDINGS += escape_ring_places_rule1 escape_ring_places_rule2_late_release
+FINDINGS += escape_ring_places_late_release
 
 # the trickle at 16 free entries, as first planned, loses the room for a packet
 $(MODEL_OUT)/seam_link_trickle16.m: $(MODEL_SRC)/seam_link.m
@@ -60,3 +63,20 @@ $(MODEL_OUT)/%.trace: $(MODEL_OUT)/%.m
 	timeout $(MODEL_TIME) $(MODEL_OUT)/$* > $(MODEL_OUT)/$*.log 2>&1; test $$? -ne 124
 	grep -q "error(s) found" $(MODEL_OUT)/$*.log
 	cp $(MODEL_OUT)/$*.log $@
+
+# Stop at three counted places with two heads unaccounted, as once proposed: the
+# place kept for heads in flight is never used once the wire is quiet, and the
+# full ring locks with three packets in each receive path.
+$(MODEL_OUT)/escape_ring_places_rule1.m: $(MODEL_SRC)/escape_ring_places.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/STOP_RULE: 3;/STOP_RULE: 1;/' $< > $@
+
+# A place returned only when the next packet starts to leave stays counted
+# behind a front that waits for the stage, and the ring locks under either rule.
+$(MODEL_OUT)/escape_ring_places_rule2_late_release.m: $(MODEL_SRC)/escape_ring_places.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/STOP_RULE: 3;/STOP_RULE: 2;/' -e 's/RELEASE_LATE: false;/RELEASE_LATE: true;/' $< > $@
+
+$(MODEL_OUT)/escape_ring_places_late_release.m: $(MODEL_SRC)/escape_ring_places.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/RELEASE_LATE: false;/RELEASE_LATE: true;/' $< > $@
