@@ -67,7 +67,9 @@ signoff: signoff-er_channel signoff-blansko_er rate-switch-gls rate-switch-gls-b
 signoff-er_channel: finish-er_channel
 	$(SIGNOFF) run signoff/er_channel.toml -j $(CHANNEL_THREADS) $(SIGNOFF_RECORD) --out build/signoff/er_channel
 
-signoff-blansko_er: finish-blansko_er final-views-er_channel
+# the top's levels item reads the partition's verdict on the same GDS, so the
+# partition's run has to end first
+signoff-blansko_er: finish-blansko_er final-views-er_channel signoff-er_channel
 	$(SIGNOFF) run signoff/blansko_er.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/blansko_er
 
 # release bars on the signed-off layouts: an open item fails

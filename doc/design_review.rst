@@ -143,12 +143,17 @@ Second reading
        A ring of two bridges locks at full rate when a one-flit packet takes
        the last place, and with nine-flit packets when one bridge runs at
        half rate. With nine-flit packets at equal rates it drains. The fix
-       needs a receive path's room counted in places.
+       needs a receive path's room counted in places, packets sent whole
+       across the seam and a stop that can offer the last free place (rule 3
+       of the place model); it changes the seam protocol and is not in the
+       RTL.
      - ``escape_ring_lock.m`` (no lock with nine-flit packets); the
        ``escape_ring_lock_mixed_rate`` and ``escape_ring_lock_short_head``
        counterexamples (``make model-findings``); ``make ring-sim`` drains,
        ``make ring-sim-lock`` shows both locks on the RTL, ``make
-       ring-sim-bad`` shows the drain check failing. Listed as open.
+       ring-sim-bad`` shows the drain check failing. ``escape_ring_places.m``
+       compares stop rules counted in places; its findings show the earlier
+       candidate and a late place return locking. Listed as open.
    * - S2
      - A core reset of the sending die cuts a granted packet; the far die then
        frames the next packet into the cut one.

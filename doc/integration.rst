@@ -387,9 +387,11 @@ escape ring with receive paths    A ring of two bridges of this RTL locks: at fu
                                   through packet takes the last free place, and with nine-flit packets
                                   when one bridge runs at half rate (``make ring-sim-lock``; the models
                                   find both). A fix has to count a receive path's room in places of the
-                                  ring, which changes the seam protocol on both dies and the one-flit
-                                  rates across the seam, and is not in this design. The *Protocol
-                                  models* page gives the cases and the candidate fix.
+                                  ring, send packets whole across the seam and let the stop offer the
+                                  last free place, which changes the seam protocol on both dies and cuts
+                                  the one-flit rates across the seam to about 143 per 1000 cycles. It is
+                                  not in this design. The *Protocol models* page gives the cases and the
+                                  rules that the place model found to drain and to lock.
 mutant 105 of the top             It survives the sign-off run, whose own proof times out. ``make
                                   mutant-proof`` proves that it changes no output of its module.
 repeatability                     Builds of the same inputs at the same thread count came out different

@@ -409,46 +409,126 @@ The lock at mixed rates comes from the trickle. It may start only while the
 skid holds at most 10, and the flits of the packet still arriving count as
 held. After a nine-flit departure the skid holds 9, one drop of 3 cycles lets
 in 4 flits, and the skid then holds 13, so no trickle follows and the sender
-never finishes its packet. A trial that counts the arriving packet's flits as
-free, so that trickles go on until the sender has finished that packet,
-drained the mixed-rate lock in the RTL ring (all 48 packets) and found no lock
-in the model with nine-flit packets at full rate, at half rate on one bridge
-and on both. It passed the bench, coverage and mutants of both levels
-(``signoff run --only design,bench,mutants,coverage`` in a scratch clone). It
-did not land. It leaves one entry free where the plan keeps nine, the seam
-link model's liveness pass then does not finish in 300 s, one mutant of the
-new counter survives the bench, and the lock at full rate stays.
+never finishes its packet. Counting the arriving packet's flits as free
+drained that lock in a trial, but it left the lock at full rate in place.
 
 The lock at full rate is not a matter of thresholds. A receive path holds
 packets that own no place of the escape ring. A packet from a receive path
 that takes the last place gives a place back upstream only if its departure
-lets the upstream sender finish its packet, and a one-flit departure frees
-one skid entry while that packet may need eight more. No stop level or
-trickle rule covers that, and refusing the last place to a short head leaves
-the free place unusable, which is the lock that the bubble rule already
-avoids. The fix has to count a receive path's room in places, for example by
-letting the seam transmitter start a packet only when the far skid has room
-for all of it and never stop inside one. That changes the seam protocol on
-both dies and the interface document's rules, and is open.
+lets the upstream sender finish its packet, and a one-flit departure frees one
+skid entry while that packet may need eight more. No stop level or trickle
+rule covers that. The receive path has to be counted in places of the ring,
+and packets have to cross the seam whole, so that a sender never stops inside
+a packet. With one stop wire and no credits, the open question is how the
+sender learns of a free place in time.
 
-A candidate of that kind was worked out and measured in a working copy that
-was not kept; its code is not in this repository or in the built design. The receive path is counted in places of one maximum
-packet: the skid (28) and the FIFO memory (8) hold four, a head takes one when
-it is captured, and the place comes back once the FIFO's read pointer has
-passed the entry behind the next head. The stop rises with three places
-taken, the trickle starts only with a place free, and the transmitter starts
-a head only with ``si_stop`` low, at most two heads in 14 cycles, and never
-stops inside a packet. Its model (``escape_ring_places.m``, 5,582,989 states
-in 133 s) drains every full-ring case of two bridges with both lengths and
-each rate, including the two start states that lock today, and its variants
-that stop inside a packet or drop the head window fail. The RTL ring runs
-that lock today drain with it, and both levels pass design, bench, mutants
-and coverage there (one new survivor at the top, in the FIFO's passed-entry
-count). The cost is the rate of one-flit packets across the seam: the bench
-measured 106 and 143 flits per 1000 cycles for through and entering streams,
-against 750 and 500 now and the plan's figures of about 0.5 and 0.33 flit per
-cycle. That is a change of the specification, so the candidate waits for a
-decision on those rates before it goes into the RTL and through layout.
+The ring counted in places
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``model/escape_ring_places.m`` compares rules for that stop wire. Each bridge
+has its escape stage of three places and a receive path with room for four
+maximum packets (the skid's 28 entries and the FIFO's 8). A packet takes one
+place in either, whatever its length, and crosses a seam whole. The receiver
+counts the packets in its receive path. The sender samples the stop output
+and that count at any step and keeps the heads it has sent since, which
+stands for the round trip of the stop. Entering takes two free places of the
+stage and staying one, as in the RTL, and a packet leaves the ring after one
+or two seams. The model starts from an empty ring and lets each bridge inject
+without limit, so the bubble rule alone bounds the packets. It checks that no
+receive path counts more than four packets and that the ring can always
+drain.
+
+=====  =================================  ======================================  ==========
+Rule   Stop output low                    Sender may start a head                 Result
+=====  =================================  ======================================  ==========
+1      with at most 2 packets counted     with the stop low and at most one       locks
+                                          head sent since its sample
+2      with at most 3 packets counted     with the stop low and no head sent      drains
+                                          since its sample
+3      steadily with at most 2 counted,   on the steady level as rule 1, on a     drains
+       a short pulse with 3               pulse only with no head sent since
+=====  =================================  ======================================  ==========
+
+Rule 1 is the candidate of the working copy described in earlier versions of
+this page: the stop rose with three places taken, and a sender started at most
+two heads in 14 cycles. Its model there started from chosen full-ring states
+and drained them. From an empty ring, rule 1 locks in 34 steps. Both stages
+hold three packets, both receive paths hold three whose fronts wait for a
+place of their stage, and both stops are high. The fourth place of each
+receive path is kept for heads in flight, and once the wires are quiet no
+sender may use it. That candidate was therefore not a fix.
+
+Rule 2 drains. A receive path with a free place always lets its sender start
+a head, so the free place that the bubble rule keeps on the ring always moves
+upstream. The price is one head per round trip. From a head's launch until
+the sender sees the stop that counts it takes about 10 transmit cycles at
+equal full rates and up to 14 with our transmitter at half rate (the plan's
+round trip of 9 to 12 flits, plus the count). Nine-flit streams would then
+run at 9 flits in 14 cycles, 643 per 1000, below the full-rate goal of 999.
+
+Rule 3 also drains. It keeps two heads in flight while at least two places
+are free. For the last free place, the receiver drops the stop for a short
+pulse once it has been high for a round trip, so that every head sent before
+it has been counted, and the sender may start one head on it. The sender
+tells the pulse from the steady level by its length. A second head within a
+round trip needs the stop low for longer than any pulse can appear after the
+synchronizers at either rate. Nine-flit streams keep one flit a cycle, with a
+head every 9 cycles and two in 14. One-flit streams across the seam fall to
+at most two heads per round trip, about 143 per 1000 cycles, against 750
+(through) and 500 (entering) now.
+
+Where a place comes back matters as much. If the place of a packet comes back
+only when the next packet leaves the receive path for its stage or the
+ejection queue, the ring locks under each of the three rules
+(``escape_ring_places_late_release`` and
+``escape_ring_places_rule2_late_release``). The place stays counted behind a
+front that waits for a full stage. The place must come back once its own
+packet has left the receive path, the top's hold register included. In the RTL
+that can be the edge at which the top takes the next head from the FIFO
+register, since the top takes a head into its hold register without waiting
+for the ring. That timing is argued here and not modelled.
+
+===========================================  ======  ============  ===========  ======  ===========================
+Run                                          Rule    Late release  States       Time    Result
+===========================================  ======  ============  ===========  ======  ===========================
+``escape_ring_places`` (``make model``)      3       no            6,365,248    81 s    no error
+rule 2                                       2       no            1,348,465    15 s    no error
+``escape_ring_places_rule1``                 1       no            5,550,313    80 s    ``ring drains`` violated
+``escape_ring_places_rule2_late_release``    2       yes           2,396,160    34 s    ``ring drains`` violated
+``escape_ring_places_late_release``          3       yes           10,269,760   156 s   ``ring drains`` violated
+===========================================  ======  ============  ===========  ======  ===========================
+
+Two bridges, packets of one or two seams, 4 threads. With three bridges, rule 3
+drained with two packets injected per bridge (2,650,844 states, 40 s); larger
+budgets at three bridges, and three seams a packet beyond three packets per
+bridge, ran past 300 s. Two variants show that the checks can fail: rule 3 with
+injection on one free place fails ``ring drains``, and rule 2 with two heads
+ahead takes a receive path to five packets.
+
+This model abstracts the round trip. A sample may be stale for any number of
+steps or fresh at once, so a lock that it finds may need timing the hardware
+never produces, while no lock is missed for staleness. It counts places and
+not flits, and leaves out rate switches, resets and back-pressure from the
+ejection queues.
+
+A fix along rule 3 changes:
+
+* the transmit stage, which reads ``si_stop`` only ahead of a head, never stops
+  inside a packet, and counts its heads over a round trip;
+* the skid, whose stop level and trickle give way to a count of places (heads
+  captured, less places returned from the core side through a Gray-coded
+  counter) and the two-level stop;
+* the capture stage, which drops headless flits outside a packet, so that a
+  far transmitter reset's pad flits cannot take room that no place covers;
+* the interface rules on stop (after the stop rises, the rest of the current
+  packet still comes), the seam link model, the bench's far link and its
+  checks, and the one-flit rates.
+
+That is a change of the seam protocol on both dies. It is not in this RTL.
+Before RTL, rule 3 needs a model at register level with its round-trip timing
+at both rates and across a rate switch, as ``escape_ring_lock.m`` has for
+today's stop, and the full-rate bench goal has to be shown with the place
+count in the loop.
 
 What is left out
 ^^^^^^^^^^^^^^^^
@@ -477,3 +557,7 @@ Model                States     Rules fired   Time    Result
 
 Most of the seam link's time is rumur's single-threaded liveness pass, which
 varies from run to run. On a busy machine it can come near the 300 s limit.
+
+``escape_ring_lock`` and ``escape_ring_places`` joined ``make model`` later and
+were run on their own with the same flags (5,220 states in under 1 s, and
+6,365,248 states in 81 s, both without error).
