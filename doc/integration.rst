@@ -5,11 +5,11 @@ This page is for the team that places ``blansko_er`` in the chip. It gives
 the block's outline, pins, supply, clocks, port timing, the sequences that
 software follows, test access and what is still open. Ports and registers are
 defined in the *Blansko-ER interface* and behaviour in the *Blansko-ER
-specification*. Figures of both levels come from the release build: run c10
-(the partition), built from an empty ``build/`` on commit ``5578caf``, and run
-t17 (the top), the same clone on commit ``5e2ef04`` rebuilt from the top's ECO
-stages; ``5e2ef04`` changes nothing before those stages. Figures marked
-*estimate* rest on the SRAM's typical-only model (see *Estimates* below).
+specification*. Figures of both levels come from the release build: run c12
+(the partition) and runs t20 and t21 (the top's build and its sign-off), on
+the flow of commit ``332a9de``. Figures
+marked *estimate* rest on the SRAM's typical-only model (see *Estimates*
+below).
 
 .. contents::
    :local:
@@ -41,7 +41,7 @@ negative-unate arc from ``core_clk``, and the seam outputs are clocked by
 ``core_clk`` at the pins. Half rate and shift are to be timed on the netlist
 with the SPEF and the mode's SDC. The SDCs give port budgets against a
 reference register pin of the netlist, so they serve the netlist and not the
-model. The top's model and SDCs read the partition's views of run c10.
+model. The top's model and SDCs read the partition's views of run c12.
 
 Outline
 -------
@@ -53,8 +53,8 @@ Item            ``blansko_er``      ``er_channel``
 ==============  ==================  ==================
 die             256.608 x 179.550   54.000 x 108.000
 core            254.45 x 177.39     51.84 x 105.84
-utilization     68.8% with macros   64.0%
-standard cells  44,005              21,932
+utilization     68.6% with macros   64.0%
+standard cells  43,292              21,932
 signal layers   M2 to M7            M2 to M6
 ==============  ==================  ==================
 
@@ -87,7 +87,7 @@ All signal pins stand on the die edge, 0.2 um deep. The order along each
 edge is that of the committed pin-order files, west to east or south to
 north, and ``make handoff`` checks the abstract LEF against them. The spans
 below are the centres of the first and last pin of each group in the LEFs
-that ``make handoff`` wrote from t17 and c10.
+that ``make handoff`` wrote from t21 and c12.
 
 Top
 ~~~
@@ -156,24 +156,24 @@ straps.
 =========  ======================  ===========================================  ================
 Level      Supply pins             Straps                                       IR drop
 =========  ======================  ===========================================  ================
-top        ``VDD``, ``VSS`` on M7  47 straps a rail, 0.544 um wide, every       0.94% VDD,
-                                   5.4 um, over the whole die height (143 pin   0.85% VSS
-                                   shapes a rail)                               (t17, estimate)
-partition  ``VDD``, ``VSS`` on M6  20 straps a rail, 0.288 um wide, every       0.38% (c10)
+top        ``VDD``, ``VSS`` on M7  47 straps a rail, 0.544 um wide, every       0.91% VDD,
+                                   5.4 um, over the whole die height (143 pin   0.89% VSS
+                                   shapes a rail)                               (t21, estimate)
+partition  ``VDD``, ``VSS`` on M6  20 straps a rail, 0.288 um wide, every       0.38% (c12)
                                    5.4 um, across the partition's width
 =========  ======================  ===========================================  ================
 
 The 2% drop that the chip allows is shared out as 1% to each level, since
 the drops of the two levels add. The top's worst drop is at an SRAM clock
-buffer (``sram_clock_buffer_4``). Power on the bench workload is 136.0 mW at
-the top, the partitions included (t17, estimate), and 12.7 mW in one partition
-(c10).
+buffer (``sram_clock_buffer_4``). Power on the bench workload is 135.6 mW at
+the top, the partitions included (t21, estimate), and 12.7 mW in one partition
+(c12).
 
 Clocks
 ------
 
 Latencies are from the clock's port, at SS with FF in brackets, from the flat
-clock report of t17 (``make clock-report``), which reads the partitions'
+clock report of t21 (``make clock-report``), which reads the partitions'
 netlists inside the top. Spread is the latest sink less the earliest.
 
 .. list-table::
@@ -186,44 +186,44 @@ netlists inside the top. Spread is the latest sink less the earliest.
      - Target
    * - ``core_clk``
      - top pin, 1.0 GHz
-     - 363.5 ps (224.3) at the latest sink, a register of the top's
-       pass-through bus (at FF a lockup latch in ``u_ch0``) (estimate)
-     - 39.3 ps (36.4) among registers over both levels, 324 to 364 ps (188
-       to 224)
+     - 362.4 ps (219.3) at the latest sink, a register of the top's
+       pass-through bus at both corners (estimate)
+     - 38.5 ps (32.7) among registers over both levels, 324 to 362 ps (187
+       to 219)
      - 600 ps, spread 100 ps
    * - ``core_clk`` at the partitions
      - the top's tree
-     - 177.2 to 183.2 ps (103.7 to 114.8) to the partition pins, then 170.0
-       to 172.7 ps (108.2 to 109.5) inside
-     - 22.9 to 24.3 ps (14.0 to 15.6) among a partition's registers
+     - 175.7 to 183.6 ps (96.8 to 110.3) to the partition pins, then 166.9
+       to 169.8 ps (106.2 to 107.8) inside
+     - 20.0 to 21.7 ps (12.1 to 14.0) among a partition's registers
      - 330 ps to the pin, 250 ps inside
    * - ``core_div2_N``
      - divider flop in partition N, half rate only
-     - the dividers at 215 to 220 ps (127 to 138)
+     - the dividers at 213 to 220 ps (120 to 133)
      -
      -
    * - ``tx_clkN``
      - forwarded by partition N from its transmit tree
-     - 228.5 to 231.1 ps (143.0 to 144.3) from the partition pin at full
-       rate and 289.8 to 291.1 ps (175.5 to 175.7) at half rate, with the
-       port's edge 156.7 ps (73.8) after the seam flops
-     - 25.4 to 26.8 ps (18.7 to 20.3) at full rate and 15.0 ps (12.3) at
-       half rate, the seam flops within 4.6 ps (5.0)
+     - 225.6 to 228.5 ps (140.7 to 142.4) from the partition pin at full
+       rate and 290.8 to 292.1 ps (175.8 to 176.1) at half rate, with the
+       port's edge 156.8 to 156.9 ps (74.4) after the seam flops
+     - 22.1 to 23.7 ps (16.4 to 18.3) at full rate and 14.6 ps (12.2) at
+       half rate, the seam flops within 4.4 ps (4.8)
      - 420 ps, spread 80 ps, seam flops 10 ps
    * - ``rx_clkN``
      - seam pin, from the far die
-     - 158.2 to 158.6 ps (99.4 to 99.6)
-     - 20.6 to 20.7 ps (13.9 to 14.0)
+     - 158.4 to 158.7 ps (99.5 to 99.7)
+     - 20.6 to 20.7 ps (14.0 to 14.1)
      - 350 ps, spread 80 ps
    * - ``ring_clk``
      - top pin, 100 MHz
-     - 215 to 303 ps (119 to 179)
-     - 88.6 ps (59.9)
+     - 206 to 292 ps (115 to 172)
+     - 85.2 ps (57.1)
      -
    * - ``scan_clk``
      - top pin, 100 MHz, shift only
-     - 289 to 463 ps (160 to 290)
-     - 174.7 ps (130.6)
+     - 274 to 452 ps (149 to 280)
+     - 177.9 ps (131.1)
      -
 
 The dividers sit early on purpose: they start the transmit trees, which must
@@ -253,18 +253,18 @@ data, at full rate (1.0 ns) and half rate (2.0 ns).
    * - ``soN_*`` switch around each falling edge of ``tx_clkN``, which we meet
      - within 100 ps
      - within 100 ps
-   * - ``soN_*`` as built against the falling edge (t17 clock report)
-     - 18.7 to 33.1 ps before it at SS; 7.7 ps before to 2.0 ps after it at FF
+   * - ``soN_*`` as built against the falling edge (t21 clock report)
+     - 19.0 to 32.8 ps before it at SS; 9.0 ps before to 1.1 ps after it at FF
      - the same
    * - window left for the far die's capture on the rising edge of
        ``tx_clkN``
      - 400 ps setup, 400 ps hold
      - 900 ps setup, 900 ps hold
 
-At sign-off the least margin of the outputs against their window is +17.2 ps
-of setup (half rate, FF) and +15.3 ps of hold (full and half rate, SS) at the
-top's pins (t17), and +29.7 ps of setup (half rate, FF) and +29.3 ps of hold
-(shift, FF) at the partition's pins (c10).
+At sign-off the least margin of the outputs against their window is +18.2 ps
+of setup (half rate, FF) and +15.5 ps of hold (full and half rate, SS) at the
+top's pins (t21), and +30.4 ps of setup (half rate, FF) and +30.1 ps of hold
+(shift, FF) at the partition's pins (c12).
 
 The far die must capture ``soN_*`` on the rising edge of ``tx_clkN`` at its
 pins and stop sending while it sees ``soN_stop`` high. Flits in flight are
@@ -301,9 +301,9 @@ mesh outputs ``miP_ready``,         ``core_clk``  400 ps (40%)                  
 every port in shift                 ``scan_clk``  5 ns (50%)                             0
 ==================================  ============  =====================================  ===========
 
-Sign-off met every budget at SS, TT and FF in every mode (t17, estimate), and
-so did the timing across both levels read flat, at SS and FF (setup +18.0 ps,
-hold +8.2 ps at worst).
+Sign-off met every budget at SS, TT and FF in every mode (t21, estimate), and
+so did the timing across both levels read flat, at SS and FF (setup +15.7 ps,
+hold +6.7 ps at worst).
 
 Reset and rate switch
 ---------------------
@@ -363,8 +363,8 @@ In the partition the trees follow as ``rx_clk``, transmit, ``core_clk`` and
 bound or a synchronous pair. A lockup latch sits where a chain passes from one
 tree to the next. The top's trees are ``core_clk`` and ``ring_clk``, with the
 lockup latch in chain 11. A shift simulation through all 60 chains of the
-final netlists passes with the seam quiet (t17). Shift timing at sign-off has
-setup +3,939.9 ps at SS and hold +30.5 ps at FF (t17, estimate).
+final netlists passes with the seam quiet (t21). Shift timing at sign-off has
+setup +3,949.0 ps at SS and hold +24.1 ps at FF (t21, estimate).
 
 Estimates
 ---------
@@ -394,16 +394,16 @@ escape ring with receive paths    A ring of two bridges of this RTL locks: at fu
                                   rules that the place model found to drain and to lock.
 mutant 105 of the top             It survives the sign-off run, whose own proof times out. ``make
                                   mutant-proof`` proves that it changes no output of its module.
-repeatability                     Builds of the same inputs at the same thread count came out different
-                                  after global placement: the partition's setup at sign-off was +3.1,
-                                  +4.8 and +6.3 ps in three builds (c08 to c10), and the ``core_clk``
-                                  spread 61.0 and 39.3 ps in t15 and t16, whose layout inputs are the
-                                  same. A rebuild gives another layout, which needs its own sign-off.
-shift hold at ``scan_in``         The thinnest margin of the design: shift hold at FF from the
-                                  partition's ``scan_in`` pins into its skid buffer, +3.2 ps at the
-                                  partition's sign-off and +8.2 ps flat in c10 and t17, +2.3 and +0.6 ps
-                                  in the second build (c11, t18). Both meet; a tester's scan-in timing
-                                  should keep to the SDC's budget.
+repeatability                     Builds repeat at the flow's pinned thread count since commit
+                                  ``8863c47`` put lists of database handles in name order. Three builds
+                                  of that flow (c12 and t20, a second clone, and c13 and t22 from an
+                                  empty ``build/`` on ``332a9de``) gave the same databases, DEFs and
+                                  netlists at both levels; GDS and SPEF differ only in their dates. The
+                                  partition's SS timing view held the same arcs in another order.
+shift hold at ``scan_in``         The thinnest margin of the design is shift hold at FF from the
+                                  partition's ``scan_in`` pins into its skid buffer, +2.0 ps at the
+                                  partition's sign-off (c12) and +6.7 ps flat (t21). Both meet; a
+                                  tester's scan-in timing should keep to the SDC's budget.
 routed hold ECO                   On t14's database the ECO's detailed route ended with 28 violations in
                                   each of four tries, and the stage failed as it is written to. The
                                   cause was not traced; no later build met it.

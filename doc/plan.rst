@@ -692,7 +692,7 @@ top's sinks came at 376 to 426 ps and the partitions' registers at 310 to
 347 ps, 116.2 ps over both levels at SS (t13). With three the top's sinks
 came at 346 to 391 ps and the partitions' registers at 330 to 359 ps, 61.0 ps
 at SS and 45.0 ps at FF (t15); in the release build both sets come at 324 to
-364 ps, 39.3 ps at SS and 36.4 ps at FF (t17). The paths out of the
+362 ps, 38.5 ps at SS and 32.7 ps at FF (t21). The paths out of the
 partitions meet setup through the route stage's repair and the SLVT ECO.
 ``rx_clkN`` runs from its port to the partition's pin with no cell. The full
 table of clock figures is in the *Blansko-ER integration*, section *Clocks*.
@@ -701,20 +701,20 @@ Size as built
 ~~~~~~~~~~~~~
 
 =========  ======  =========  ===================  ===================  ============
-Level      Plan    Synthesis  Final layout (t07)   Final layout (t17)   Hold buffers
+Level      Plan    Synthesis  Final layout (t07)   Final layout (t21)   Hold buffers
                                                                         (t07)
 =========  ======  =========  ===================  ===================  ============
-partition  21,000  19,342     21,844 (c05)         21,932 (c10)         2,970
-top        16,000  26,076     41,062               44,005               12,774
+partition  21,000  19,342     21,844 (c05)         21,932 (c12)         2,970
+top        16,000  26,076     41,062               43,292               12,774
 =========  ======  =========  ===================  ===================  ============
 
 The final figures count the standard cells of the final databases, taps and
 fill aside, as ``make layout-figures`` does, and the hold buffers are the
 cells that hold repair inserted in t07 (they were not counted again). The top
-grew by about 3,000 cells from t07 to t17, with the seam port buffers (552),
+grew by about 2,200 cells from t07 to t21, with the seam port buffers (552),
 the own drivers of the partitions' clock pins and the routed hold and slew
 ECOs. We now estimate a partition at about 19,300 cells from synthesis and
-21,900 in layout, and the top at about 26,100 from synthesis and 44,000 in
+21,900 in layout, and the top at about 26,100 from synthesis and 43,300 in
 layout.
 
 At synthesis the top is 63% over its estimate because the estimate left out
@@ -866,15 +866,15 @@ the slack items passes; setup / hold in ps, from
 =====  =====  ===============  ===============  ===============
 Level  Mode   SS               TT               FF
 =====  =====  ===============  ===============  ===============
-c10    full   +3.1 / +32.5     +65.4 / +36.3    +59.7 / +23.5
-c10    half   +3.1 / +32.5     +35.4 / +36.3    +29.7 / +23.5
-c10    shift  +4209.8 / +12.4  +4339.3 / +9.1   +4401.6 / +3.2
-t17    full   +15.5 / +15.3    +50.7 / +34.3    +47.2 / +22.7
-t17    half   +15.5 / +15.3    +20.7 / +34.3    +17.2 / +22.7
-t17    shift  +3939.9 / +73.6  +4177.5 / +50.7  +4309.8 / +30.5
+c12    full   +6.7 / +32.5     +65.8 / +36.3    +60.4 / +23.5
+c12    half   +6.7 / +32.5     +35.8 / +36.3    +30.4 / +23.5
+c12    shift  +4209.9 / +11.4  +4341.4 / +8.1   +4408.0 / +2.0
+t21    full   +12.1 / +15.5    +51.4 / +34.0    +48.2 / +22.8
+t21    half   +12.1 / +15.5    +21.4 / +34.0    +18.2 / +22.8
+t21    shift  +3949.0 / +41.4  +4184.7 / +36.8  +4316.6 / +24.1
 =====  =====  ===============  ===============  ===============
 
 The top's figures are estimates, since the top reads the SRAM's typical view.
 The partition has no ECO stage. The timing across both levels read flat is a
-separate check (``make flat-timing``); on t17 it meets every mode at SS and FF
-with setup +18.0 ps and hold +8.2 ps at worst (shift, FF).
+separate check (``make flat-timing``); on t21 it meets every mode at SS and FF
+with setup +15.7 ps and hold +6.7 ps at worst (shift, FF).

@@ -237,7 +237,10 @@ From ``make rate-switch-gls`` on commit ``a67f554`` with this test's files
 added, on the final netlist of run c05 (3 minutes 43 seconds). The release
 build's netlist (c10, commit ``5578caf``) gave the same pulse widths, counts
 and flits at both corners except the longest period (6.573 ns at SS, 6.536 ns
-at FF), and the bypassed gate failed there too:
+at FF), and the bypassed gate failed there too. On the build of ``332a9de``
+(c12), the shortest pulses were 494 ps (SS) and 497 ps (FF) at
+``tx_clk_mux`` and 495 ps at ``tx_clk`` at both corners, with the same counts
+and flits, and the bypassed gate failed as well. The table gives c05's run:
 
 ========================================  ===========  ===========
 Figure                                    SS           FF

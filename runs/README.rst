@@ -399,13 +399,68 @@ standard-cell area without taps and fill.
      - blansko_er
      - ``5e2ef04``, same clone
      - routed, ECOs, sign-off; ``make signoff`` exit 0
-     - +18.5 ps at sign-off
+     - +17.0 ps at sign-off
      - 0
      - +15.6 ps at sign-off
      - 0
      - 0 router violations; SIGNOFF PASS, 29 checks
      - 44,016 cells (SLVT 8.4%)
      - :doc:`t14_t18_release`
+   * - t19
+     - blansko_er
+     - ``be9dc9f``, t18's clone and build
+     - ``make release-blansko_er``
+     - +17.0 ps at sign-off
+     - 0
+     - +15.6 ps at sign-off
+     - 0
+     - SIGNOFF PASS, 30 checks, ``record`` included
+     - 44,016 cells
+     - :doc:`t19_t22_repeatable_build`
+   * - c12
+     - er_channel
+     - ``8863c47``, then ``99449f6`` from the clock tree; clone with an empty ``build/``
+     - routed and signed off
+     - +6.7 ps at sign-off
+     - 0
+     - +2.0 ps (shift, FF)
+     - 0
+     - 0 router violations; SIGNOFF PASS, 27 checks (28 with ``--release``)
+     - 21,932 cells (SLVT 22.0%)
+     - :doc:`t19_t22_repeatable_build`
+   * - t20
+     - blansko_er
+     - ``99449f6``, same clone
+     - routed, ECOs, sign-off
+     - +12.1 ps at sign-off
+     - 0
+     - +15.5 ps at sign-off
+     - 0
+     - 0 router violations; 28 checks passed, ``levels`` failed (the partition's run started beside it)
+     - 43,292 cells (SLVT 8.3%)
+     - :doc:`t19_t22_repeatable_build`
+   * - t21
+     - blansko_er
+     - ``332a9de``, t20's build
+     - sign-off again, release, hand-off
+     - +12.1 ps at sign-off
+     - 0
+     - +15.5 ps at sign-off
+     - 0
+     - SIGNOFF PASS, 29 checks (30 with ``--release``); hand-off passed
+     - 43,292 cells (SLVT 8.3%)
+     - :doc:`t19_t22_repeatable_build`
+   * - c13, t22
+     - both
+     - ``332a9de``, a second clone with an empty ``build/``
+     - ``make -j3 signoff``
+     - SECOND_PLACEHOLDER
+     - 0
+     - SECOND_PLACEHOLDER
+     - 0
+     - SECOND_PLACEHOLDER
+     - SECOND_PLACEHOLDER
+     - :doc:`t19_t22_repeatable_build`
 
 Function runs
 -------------
@@ -443,6 +498,11 @@ Function runs
      - ``signoff run signoff/er_channel.toml --only mutants`` after the checks for c05's survivors
      - PASS: 30 of 30, control 20 of 20
      - :doc:`c05_partition_signed_off`
+   * - m04
+     - ``be9dc9f``
+     - ``signoff run signoff/blansko_er.toml --only lock,design,bench,mutants`` under signoff 1.6d
+     - PASS; mutant 105 survives again
+     - :doc:`t19_t22_repeatable_build`
    * - p01
      - ``e859314`` and later
      - ``make model`` on the seam link

@@ -264,7 +264,7 @@ Check on c11 and t18         Result
 ===========================  ================================================
 ``er_channel`` sign-off      SIGNOFF PASS, 27 checks: setup +4.0 ps, hold
                              +2.3 ps (shift, FF); 12.68 mW; IR 0.38%
-``blansko_er`` sign-off      SIGNOFF PASS, 29 checks: setup +18.5 ps, hold
+``blansko_er`` sign-off      SIGNOFF PASS, 29 checks: setup +17.0 ps, hold
                              +15.6 ps; 135.8 mW and IR 0.93% (estimates);
                              394,632 um of wire, 0 router violations
 SLVT ECO, hold ECO           297 swaps; 1 slew buffer, 145 cells added,
