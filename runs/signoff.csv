@@ -11,20 +11,20 @@ blansko_er,bench_half_rate_permille_from_ns,2322
 blansko_er,bench_half_rate_permille_to_ns,3322
 blansko_er,bench_head_latency_cycles,10
 blansko_er,bench_through_single_permille,750
-blansko_er,cell_area_um2,5298.14
+blansko_er,cell_area_um2,5235.47
 blansko_er,core_area_um2,45136.5
 blansko_er,die_area_um2,46074
 blansko_er,excepted_endpoints,2204
 blansko_er,exceptions,19
-blansko_er,hold_slack_ns,0.015273
+blansko_er,hold_slack_ns,0.015473
 blansko_er,max_delays_ns,11
 blansko_er,multicycles,-1
 blansko_er,period_ns,1
-blansko_er,power_mw,135.972
-blansko_er,setup_slack_ns,0.015473
+blansko_er,power_mw,135.645
+blansko_er,setup_slack_ns,0.012052
 blansko_er,synth_cells,26076
 blansko_er,timed_endpoints,37179
-blansko_er,wire_length_um,397897
+blansko_er,wire_length_um,393763
 er_channel,bench_cycles,2814
 er_channel,bench_entering_single_permille,500
 er_channel,bench_entering_wait_cycles,107
@@ -42,12 +42,12 @@ er_channel,core_area_um2,5486.75
 er_channel,die_area_um2,5832
 er_channel,excepted_endpoints,776
 er_channel,exceptions,22
-er_channel,hold_slack_ns,0.003189
+er_channel,hold_slack_ns,0.001994
 er_channel,max_delays_ns,3
 er_channel,multicycles,-1
 er_channel,period_ns,1
-er_channel,power_mw,12.6789
-er_channel,setup_slack_ns,0.003143
+er_channel,power_mw,12.682
+er_channel,setup_slack_ns,0.00666
 er_channel,synth_cells,19342
 er_channel,timed_endpoints,28820
-er_channel,wire_length_um,119341
+er_channel,wire_length_um,119352
