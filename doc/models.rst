@@ -5,9 +5,10 @@ We check the seam link and the escape ring with two small Murphi models and
 the rumur model checker. ``make model`` generates each verifier, compiles it
 with ``gcc -O2 -mcx16``, runs it on 4 threads with a limit of 300 s, and fails
 if a verifier finds an error, crashes or runs out of time. ``make
-model-findings`` rebuilds the counterexamples for the seam link's free room and
-for the mesh-input rule from variants of the same files, and fails unless each
-ends in an error. Scratch output goes to ``build/model``.
+model-findings`` rebuilds the counterexamples (the seam link's free room, the
+mesh-input rule, the ring locks of today's stop, and the stop rules that lock
+when the ring is counted in places) from variants of the same files, and fails
+unless each ends in an error. Scratch output goes to ``build/model``.
 
 A property below is shown to hold only at the sizes stated, and only where
 the checker finished without an error.
@@ -545,19 +546,18 @@ bench uses one routing set-up, on channel 0 and mesh port 0 only.
 Results
 -------
 
-The last ``make model`` run, on 4 threads while other jobs shared the machine:
+The last ``make model`` run, on 4 threads while layout jobs shared the machine
+(6 minutes):
 
-===================  =========  ============  ======  ==================
-Model                States     Rules fired   Time    Result
-===================  =========  ============  ======  ==================
-``seam_link``        2,593,574  6,181,220     178 s   no error
-``escape_ring``      935,392    2,104,812     69 s    no error
-``escape_ring_rx``   293,882    1,764,984     69 s    no error
-===================  =========  ============  ======  ==================
+=======================  =========  ============  ======  ==================
+Model                    States     Rules fired   Time    Result
+=======================  =========  ============  ======  ==================
+``seam_link``            2,593,574  6,181,220     114 s   no error
+``escape_ring``          935,392    2,104,812     61 s    no error
+``escape_ring_rx``       293,882    1,764,984     54 s    no error
+``escape_ring_lock``     5,220      5,220         <1 s    no error
+``escape_ring_places``   6,365,248  32,942,896    87 s    no error
+=======================  =========  ============  ======  ==================
 
 Most of the seam link's time is rumur's single-threaded liveness pass, which
 varies from run to run. On a busy machine it can come near the 300 s limit.
-
-``escape_ring_lock`` and ``escape_ring_places`` joined ``make model`` later and
-were run on their own with the same flags (5,220 states in under 1 s, and
-6,365,248 states in 81 s, both without error).
