@@ -453,13 +453,13 @@ standard-cell area without taps and fill.
    * - c13, t22
      - both
      - ``332a9de``, a second clone with an empty ``build/``
-     - ``make -j3 signoff``
-     - SECOND_PLACEHOLDER
+     - ``make -j3 signoff``, exit 0, 79 minutes
+     - +6.7 and +12.1 ps at sign-off
      - 0
-     - SECOND_PLACEHOLDER
+     - +2.0 and +15.5 ps at sign-off
      - 0
-     - SECOND_PLACEHOLDER
-     - SECOND_PLACEHOLDER
+     - SIGNOFF PASS, 27 and 29 checks; databases, DEFs and netlists the same as c12's and t20's
+     - 21,932 and 43,292 cells
      - :doc:`t19_t22_repeatable_build`
 
 Function runs

@@ -147,4 +147,16 @@ in the README's *Release 1.1*.
 c13 and t22: a second build in one make
 ---------------------------------------
 
-SECOND_BUILD_PLACEHOLDER
+A third clone of ``332a9de`` with an empty ``build/`` ran one ``make -j3
+signoff`` in 79 minutes, exit status 0. The partition's sign-off ran while the
+top was built, and the top's after it:
+
+* c13, ``er_channel``: SIGNOFF PASS, 27 checks.
+* t22, ``blansko_er``: SIGNOFF PASS, 29 checks.
+
+Every own script passed again. The final databases, DEFs and netlists of both
+levels are the same, byte for byte, as c12's and t20's. The GDS files compare
+equal under ``strmcmp`` (which fails on the partition's GDS against the
+top's), and the SPEFs differ only in their ``*DATE`` line. The sign-off slack,
+flat timing, clock report and layout figures are the same as in c12 and t21.
+The release runs and the hand-off were not repeated on this clone.

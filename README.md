@@ -30,7 +30,7 @@ command's run and has a proof of its own. Both are listed in
 
 Release 1.1 is release 1.0's RTL and design with a flow whose builds repeat:
 lists of database handles are now walked in name order, where they used to
-follow heap addresses. Two builds of commit `332a9de` gave byte-identical
+follow heap addresses. Three builds of that flow gave byte-identical
 databases at both levels. The release build is c12 and t21: one clone with an
 empty `build/` ran `make -j3 signoff`, which signed off the partition (27
 checks) and ran every own script to a pass (flat timing, clock report,
@@ -40,7 +40,10 @@ scan checks, each with its failing case). The top's run in that make failed
 only `levels`, since it had started beside the partition's run and found its
 folder empty; `332a9de` makes it wait, and the top's run again gave SIGNOFF
 PASS (29 checks). `make release` and `make handoff` then passed on that
-clone. The record is
+clone. A second clone of `332a9de` then ran one `make -j3 signoff` from an
+empty `build/` (c13 and t22, 79 minutes, exit 0): SIGNOFF PASS at both levels
+(27 and 29 checks), every own script passing, and the same final databases,
+DEFs and netlists as c12 and t20, byte for byte. The record is
 [runs/t19_t22_repeatable_build.rst](runs/t19_t22_repeatable_build.rst).
 
 ## Targets and results
@@ -49,35 +52,37 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c12 and t21 are the partition and the
-top of the release build on `332a9de`. The bench figures come from the RTL,
-which is that of every build.
+typical-only model and are estimates. c13 and t22 are the partition and the
+top of one `make -j3 signoff` of `332a9de` from an empty `build/`; the release
+build (c12, t20 and t21) gave the same databases and figures, and its
+`--release` runs give the counts in brackets. The bench figures come from the
+RTL, which is that of every build.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c12 `332a9de` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c12 `332a9de` | met |
-| One-flit packets across the seam, through and entering | about 0.5 and 0.33 flit a cycle (plan) | 750 and 500 per 1000 cycles | bench, c12 `332a9de` | met |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 495 ps at both; 3,907 flits checked a corner, none lost or doubled | `make rate-switch-gls`, c12 `332a9de` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c12 `332a9de` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +6.7 ps (full and half, SS), hold +2.0 ps (shift, FF, at `scan_in[6]`); seam outputs at least +30.4 ps of setup (half, FF) in their window; DRC and LVS pass; 0 router violations | c12 `332a9de` | closed |
-| Partition IR drop, power | at most 1% a level | 0.38% (VSS), 0.33% (VDD); 12.7 mW on the workload at TT | c12 `332a9de` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 100% (30 of 30) and 100% (20 of 20) | c12 `332a9de` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`): setup +12.1 ps (full and half, SS), hold +15.5 ps (full and half, SS, a seam output), +22.8 ps at FF and +24.1 ps in shift; seam outputs in their window; electrical, DRC, LVS, crossings; power 135.6 mW on the workload (estimate) | t21 `332a9de` | closed |
-| Top IR drop | at most 1% a level | 0.91% (VDD), 0.89% (VSS), at an SRAM clock buffer (estimate) | t21 `332a9de` | met |
-| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.7%; 100% (30 of 30) and 95% (19 of 20; mutant 105 listed) | t21 `332a9de` | met |
-| Top routing | no overflow, no violations | 0 overflow at global route (M6 32.8%, M7 4.3%), 0 router violations in routing and in the routed ECO, 393,763 um of wire | t21 | met |
-| One routed database for all three modes | no mode-specific database | each level's sign-off times full, half and shift on its one final database | c12, t21 | met |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup +15.7 ps (full and half, SS); hold +23.5 ps (full and half, FF), +6.7 ps (shift, FF); TNS 0 everywhere | t21 `332a9de` | met |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 362.4 ps; skew among registers 38.5 ps at SS (324 to 362 ps), 32.7 ps at FF; the four dividers 213 to 220 ps; 176 to 184 ps to the partition pins, 167 to 170 ps inside | t21 `332a9de` | met |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 225.6 to 228.5 ps at full rate, 290.8 to 292.1 ps at half rate (SS); skew 22.1 to 23.7 ps and 14.6 ps; seam flops within 4.4 ps; seam data 19.0 to 32.8 ps before the forwarded clock's falling edge | t21 `332a9de` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 158.4 to 158.7 ps, skew 20.6 to 20.7 ps (SS) | t21 `332a9de` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um; 58.0% at placement, 64.0% routed | c12 `332a9de` | met |
-| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2), core 254.45 x 177.39 um; 68.6% with macros | t21 `332a9de` | met |
-| Channels between partitions | at most 12 um | 12.0 um (partitions 54 um wide at x 2.16, 68.16, 134.16, 200.16 um) | DEF of t21 `332a9de` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | 19,342 / 26,076 at synthesis; 21,932 / 43,292 in the final layouts | c12, t21 | within the limits; the top is 63% over its estimate |
-| SLVT share | at most 25% | partition 22.0%, top 8.3% of standard cells | c12, t21 | met |
-| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through all 60 chains of the final netlists, seam quiet | c12, t21 | met |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c13 `332a9de` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c13 `332a9de` | met |
+| One-flit packets across the seam, through and entering | about 0.5 and 0.33 flit a cycle (plan) | 750 and 500 per 1000 cycles | bench, c13 `332a9de` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 495 ps at both; 3,907 flits checked a corner, none lost or doubled | `make rate-switch-gls`, c13 `332a9de` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c13 `332a9de` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +6.7 ps (full and half, SS), hold +2.0 ps (shift, FF, at `scan_in[6]`); seam outputs at least +30.4 ps of setup (half, FF) in their window; DRC and LVS pass; 0 router violations | c13 `332a9de` | closed |
+| Partition IR drop, power | at most 1% a level | 0.38% (VSS), 0.33% (VDD); 12.7 mW on the workload at TT | c13 `332a9de` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3% / 97.3%; 100% (30 of 30) and 100% (20 of 20) | c13 `332a9de` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`): setup +12.1 ps (full and half, SS), hold +15.5 ps (full and half, SS, a seam output), +22.8 ps at FF and +24.1 ps in shift; seam outputs in their window; electrical, DRC, LVS, crossings; power 135.6 mW on the workload (estimate) | t22 `332a9de` | closed |
+| Top IR drop | at most 1% a level | 0.91% (VDD), 0.89% (VSS), at an SRAM clock buffer (estimate) | t22 `332a9de` | met |
+| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.7%; 100% (30 of 30) and 95% (19 of 20; mutant 105 listed) | t22 `332a9de` | met |
+| Top routing | no overflow, no violations | 0 overflow at global route (M6 32.8%, M7 4.3%), 0 router violations in routing and in the routed ECO, 393,763 um of wire | t22 | met |
+| One routed database for all three modes | no mode-specific database | each level's sign-off times full, half and shift on its one final database | c13, t22 | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +15.7 ps (full and half, SS); hold +23.5 ps (full and half, FF), +6.7 ps (shift, FF); TNS 0 everywhere | t22 `332a9de` | met |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 362.4 ps; skew among registers 38.5 ps at SS (324 to 362 ps), 32.7 ps at FF; the four dividers 213 to 220 ps; 176 to 184 ps to the partition pins, 167 to 170 ps inside | t22 `332a9de` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 225.6 to 228.5 ps at full rate, 290.8 to 292.1 ps at half rate (SS); skew 22.1 to 23.7 ps and 14.6 ps; seam flops within 4.4 ps; seam data 19.0 to 32.8 ps before the forwarded clock's falling edge | t22 `332a9de` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 158.4 to 158.7 ps, skew 20.6 to 20.7 ps (SS) | t22 `332a9de` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), core 51.84 x 105.84 um; 58.0% at placement, 64.0% routed | c13 `332a9de` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2), core 254.45 x 177.39 um; 68.6% with macros | t22 `332a9de` | met |
+| Channels between partitions | at most 12 um | 12.0 um (partitions 54 um wide at x 2.16, 68.16, 134.16, 200.16 um) | DEF of t22 `332a9de` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | 19,342 / 26,076 at synthesis; 21,932 / 43,292 in the final layouts | c13, t22 | within the limits; the top is 63% over its estimate |
+| SLVT share | at most 25% | partition 22.0%, top 8.3% of standard cells | c13, t22 | met |
+| Scan chains | at most 500 flops, none crossing a partition | 12 chains of 393 to 394 (partition), 12 of 425 to 426 (top); shift simulation through all 60 chains of the final netlists, seam quiet | c13, t22 | met |
 | Escape ring with receive paths | no lock | a ring of two bridges locks (`make ring-sim-lock`, `make model-findings`) | RTL `6cc3690` | open |
 
 ## Using it
@@ -101,8 +106,9 @@ those tools is read.
 | `make handoff` | the hand-off views of both levels into `build/handoff` (see *Release 1.1*) |
 
 The flow pins its thread count (8, and 8 for detailed routing), and at that
-count its builds repeat: two clones of `332a9de` built byte-identical
-databases at both levels, from synthesis to the final database. A run at
+count its builds repeat: three builds of the flow of `332a9de` gave the same
+final databases, DEFs and netlists at both levels, byte for byte (the GDS and
+SPEF differ only in their dates). A run at
 another thread count gives another layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
