@@ -113,9 +113,8 @@ another thread count gives another layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed in a clean clone with an empty HOME in 675 s on
-commit `be9dc9f`; later commits change the flow's later stages, the model and
-documents, none of which CI runs.
+minutes. `.ci/run` passed in a clean clone with an empty HOME in 558 s on
+commit `6220c60`; later commits change documents only.
 
 ## Release 1.1
 
