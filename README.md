@@ -108,8 +108,8 @@ those tools is read.
 The flow pins its thread count (8, and 8 for detailed routing), and at that
 count its builds repeat: three builds of the flow of `332a9de` gave the same
 final databases, DEFs and netlists at both levels, byte for byte (the GDS and
-SPEF differ only in their dates). A run at
-another thread count gives another layout, which needs its own sign-off. On
+SPEF differ only in their dates). A run at another thread count gives another
+layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
@@ -156,7 +156,7 @@ The kit's SRAM has no layout, so its cells in the top's GDS are empty.
 
 To rebuild the release: clone commit `332a9de` or later, link `build/` to an
 empty folder, and run `make -j3 signoff release handoff` with the flow's
-thread counts; the databases should come out byte for byte as in c12 and t21.
+thread counts; the databases should come out byte for byte as in c12 and t20.
 [doc/integration.rst](doc/integration.rst) is the integration note for the chip
 team.
 
