@@ -153,7 +153,10 @@ Second reading
        ``make ring-sim-lock`` shows both locks on the RTL, ``make
        ring-sim-bad`` shows the drain check failing. ``escape_ring_places.m``
        compares stop rules counted in places; its findings show the earlier
-       candidate and a late place return locking. Listed as open.
+       candidate and a late place return locking. ``escape_ring_pulse.m``
+       checks the proposed rule register by register, and its findings show
+       a short window, a short pulse and a misread pulse failing. Listed as
+       open.
    * - S2
      - A core reset of the sending die cuts a granted packet; the far die then
        frames the next packet into the cut one.

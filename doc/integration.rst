@@ -389,7 +389,7 @@ escape ring with receive paths    A ring of two bridges of this RTL locks: at fu
                                   find both). A fix has to count a receive path's room in places of the
                                   ring, send packets whole across the seam and let the stop offer the
                                   last free place, which changes the seam protocol on both dies and cuts
-                                  the one-flit rates across the seam to about 143 per 1000 cycles. It is
+                                  the one-flit rates across the seam to about 180 per 1000 cycles. It is
                                   not in this design. The *Protocol models* page gives the cases and the
                                   rules that the place model found to drain and to lock.
 mutant 105 of the top             It survives the sign-off run, whose own proof times out. ``make

@@ -462,10 +462,12 @@ sender may use it. That candidate was therefore not a fix.
 Rule 2 drains. A receive path with a free place always lets its sender start
 a head, so the free place that the bubble rule keeps on the ring always moves
 upstream. The price is one head per round trip. From a head's launch until
-the sender sees the stop that counts it takes about 10 transmit cycles at
-equal full rates and up to 14 with our transmitter at half rate (the plan's
-round trip of 9 to 12 flits, plus the count). Nine-flit streams would then
-run at 9 flits in 14 cycles, 643 per 1000, below the full-rate goal of 999.
+the sender sees the stop that counts it, the sender decides blind for 5 to 7
+transmit cycles at equal full rates and for 11 when the receiver runs at half
+rate (see the register-level model below). The sender cannot tell the far
+rate, so it has to wait 11 cycles after each head, and nine-flit streams would
+run at 9 flits in 11 cycles, about 820 per 1000, below the full-rate goal of
+999.
 
 Rule 3 also drains. It keeps two heads in flight while at least two places
 are free. For the last free place, the receiver drops the stop for a short
@@ -474,9 +476,9 @@ it has been counted, and the sender may start one head on it. The sender
 tells the pulse from the steady level by its length. A second head within a
 round trip needs the stop low for longer than any pulse can appear after the
 synchronizers at either rate. Nine-flit streams keep one flit a cycle, with a
-head every 9 cycles and two in 14. One-flit streams across the seam fall to
-at most two heads per round trip, about 143 per 1000 cycles, against 750
-(through) and 500 (entering) now.
+head every 9 cycles and at most two in 11. One-flit streams across the seam
+fall to at most two heads in 11 cycles, about 180 per 1000 cycles, against
+750 (through) and 500 (entering) now.
 
 Where a place comes back matters as much. If the place of a packet comes back
 only when the next packet leaves the receive path for its stage or the
@@ -526,10 +528,75 @@ A fix along rule 3 changes:
   checks, and the one-flit rates.
 
 That is a change of the seam protocol on both dies. It is not in this RTL.
-Before RTL, rule 3 needs a model at register level with its round-trip timing
-at both rates and across a rate switch, as ``escape_ring_lock.m`` has for
-today's stop, and the full-rate bench goal has to be shown with the place
-count in the loop.
+
+Rule 3 at register level
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``model/escape_ring_pulse.m`` is ``escape_ring_lock.m`` with the skid's stop
+level and trickle replaced by rule 3, so that its round trip is checked
+register by register. The escape stage, the bubble test, the grant timing,
+ejection, the hold register, the stop path and the stepping of half-rate
+bridges are as there.
+
+* The transmit stage reads the synchronized stop only before a head and then
+  sends the rest of the packet as the stage supplies it.
+* A place is taken when the captured head is counted, at the next ``rx_clk``
+  edge, and the top returns it at the edge that takes the packet's last flit,
+  from the FIFO register or from the hold register. The return passes a
+  counter and a two-flop synchronizer, so the request sees it 2 or 3
+  ``rx_clk`` cycles later.
+* The stop request is low with at most 2 places counted and high with 4. With
+  3 it drops for a pulse of 2 cycles once it has been high for 11 cycles, and
+  then stays high at least 11 cycles more.
+* The sender may start a head with its synchronized stop low if no head went
+  out in its last 11 transmit cycles, or if one did and the stop has been low
+  for more than 2 cycles.
+
+The numbers come from the stop path. After a head's launch the count and the
+request take 1 cycle, our synchronizer, ``so_stop`` and the far capture 4 of
+the receiver's cycles, and the far synchronizer 2, so the sender decides blind
+5 times at equal full rates, 7 with both synchronizers late, and 11 with the
+receiver at half rate, whose 4 cycles are 8 of the sender's. A pulse of 2
+cycles is the shortest that a half-rate receiver always samples, and the
+sender sees it for 2 cycles at most at any rate. The model shows the window to
+be exact: 7 passes at full rate and 6 fails, and with one bridge at half rate
+11 passes and 10 fails. A register added anywhere in that path in RTL adds the
+same to the window and to the high time.
+
+The start states are the full-ring cases: one stage with one free place and
+the other full, each receive path counting 3 or 4 packets with its front head
+waiting in the hold register, and every stop high. Per bridge the model
+chooses one- or nine-flit front heads and stage packets, a sender that has
+sent none, one or all but one of its current packet's flits, a pulse due at
+once or a request just risen, each synchronizer on time or late, and the
+half-rate phase. It checks that no receive path counts more than 4 places or
+holds an uncounted packet, that the skid never overflows, that the flits of
+each receive path match its packets, that ``esc_free`` matches the stage, and
+that the ring can always drain.
+
+=============================================  ==========  =====  ===============================
+Run                                            States      Time   Result
+=============================================  ==========  =====  ===============================
+``escape_ring_pulse`` (``make model``), full   1,930,364   50 s   no error
+nine-flit packets only, full rate              123,231     3 s    no error
+a sender half through its packet also          2,643,721   70 s   no error
+``HALF_BRIDGES: 1``                            7,140,021   183 s  no error
+``HALF_BRIDGES: 2``                            10,434,767  224 s  no error
+``escape_ring_pulse_seen_short``               290,366     4 s    a pulse carries two heads, 5
+                                                                  places counted
+``escape_ring_pulse_window_short``             2,649,134   20 s   a third head on the steady
+                                                                  level, 5 places counted
+``escape_ring_pulse_one_cycle``                3,817,682   90 s   ``ring drains`` violated
+=============================================  ==========  =====  ===============================
+
+The half-rate runs come near the 300 s limit, so only the full-rate run is in
+``make model``; the last three rows are ``make model-findings`` targets. The
+model leaves out starts from an empty ring, rate switches and resets during
+traffic, pad flits and dropped headless flits, clock drift, and rings of more
+than two bridges. A synchronizer's lateness is fixed for the run, the return
+counter is binary and always read whole, and the ejection queue always has
+room. It does not measure throughput. The RTL, the bench's far link and the
+full-rate bench goal with the place count in the loop are still to come.
 
 What is left out
 ^^^^^^^^^^^^^^^^
@@ -558,6 +625,9 @@ Model                    States     Rules fired   Time    Result
 ``escape_ring_lock``     5,220      5,220         <1 s    no error
 ``escape_ring_places``   6,365,248  32,942,896    87 s    no error
 =======================  =========  ============  ======  ==================
+
+``escape_ring_pulse`` joined ``make model`` after that run (1,930,364 states,
+43 to 50 s in its own runs).
 
 Most of the seam link's time is rumur's single-threaded liveness pass, which
 varies from run to run. On a busy machine it can come near the 300 s limit.

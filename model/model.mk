@@ -7,6 +7,7 @@ MODEL_THREADS := 4
 MODELS := seam_link escape_ring escape_ring_rx
 MODELS += escape_ring_lock
 MODELS += escape_ring_places
+MODELS += escape_ring_pulse
 
 RUMUR_FLAGS := --deadlock-detection off --pack-state off --threads $(MODEL_THREADS)
 
@@ -29,6 +30,7 @@ FINDINGS := seam_link_trickle16 escape_ring_inject_through escape_ring_continue_
 FINDINGS += escape_ring_lock_mixed_rate escape_ring_lock_short_head
 FINDINGS += escape_ring_places_rule1 escape_ring_places_rule2_late_release
 FINDINGS += escape_ring_places_late_release
+FINDINGS += escape_ring_pulse_seen_short escape_ring_pulse_window_short escape_ring_pulse_one_cycle
 
 # the trickle at 16 free entries, as first planned, loses the room for a packet
 $(MODEL_OUT)/seam_link_trickle16.m: $(MODEL_SRC)/seam_link.m
@@ -80,3 +82,22 @@ $(MODEL_OUT)/escape_ring_places_rule2_late_release.m: $(MODEL_SRC)/escape_ring_p
 $(MODEL_OUT)/escape_ring_places_late_release.m: $(MODEL_SRC)/escape_ring_places.m
 	mkdir -p $(MODEL_OUT)
 	sed -e 's/RELEASE_LATE: false;/RELEASE_LATE: true;/' $< > $@
+
+# A sender that takes a second low cycle for the steady level sends two one-flit
+# heads on one pulse, and the receive path counts five places.
+$(MODEL_OUT)/escape_ring_pulse_seen_short.m: $(MODEL_SRC)/escape_ring_pulse.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/PULSE_SEEN: 2;/PULSE_SEEN: 1;/' $< > $@
+
+# With one bridge at half rate a window of 10 cycles lets a third head out on
+# the steady low before the stop that counts the first reaches the sender.
+$(MODEL_OUT)/escape_ring_pulse_window_short.m: $(MODEL_SRC)/escape_ring_pulse.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/WINDOW: 11;/WINDOW: 10;/' -e 's/HALF_BRIDGES: 0;/HALF_BRIDGES: 1;/' $< > $@
+
+# A pulse of one cycle falls between the edges of a half-rate receiver each time
+# it comes, and the ring locks. Two of the three start choices keep the run
+# within the time limit.
+$(MODEL_OUT)/escape_ring_pulse_one_cycle.m: $(MODEL_SRC)/escape_ring_pulse.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/PULSE_CYCLES: 2;/PULSE_CYCLES: 1;/' -e 's/HALF_BRIDGES: 0;/HALF_BRIDGES: 1;/' -e 's/STARTS: 3;/STARTS: 2;/' $< > $@
