@@ -20,11 +20,13 @@ the pass-through bus west and east.
 **Status.** Release 1.1 passes the `signoff` command at both levels, in full
 rate, half rate and shift at SS, TT and FF, and with `--release`. Every
 numeric target below is met. One item of the function is not: a ring of two
-bridges can lock in the escape ring through its receive paths (S1). The place
-model shows what a fix needs (the receive path counted in places, packets
-sent whole across the seam and a stop that offers the last free place), which
-changes the seam protocol on both dies and cuts the one-flit rates across the
-seam, so the RTL does not have it. The top's mutant 105 survives the
+bridges can lock in the escape ring through its receive paths (S1). The
+protocol models show what a fix needs (the receive path counted in places,
+packets sent whole across the seam and a stop that offers the last free place
+with a short pulse), and a register-level model of that fix drains at every
+rate. It changes the seam protocol on both dies and cuts the one-flit rates
+across the seam to about 180 per 1000 cycles, and the RTL does not have it
+yet. The top's mutant 105 survives the
 command's run and has a proof of its own. Both are listed in
 [signoff/pending](signoff/pending).
 
