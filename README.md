@@ -115,8 +115,8 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed in a clean clone with an empty HOME in 558 s on
-commit `6220c60`; later commits change documents only.
+minutes. `.ci/run` passed in a clean clone with an empty HOME in 550 s on
+commit `98cb750`; later commits change this README only.
 
 ## Release 1.1
 
