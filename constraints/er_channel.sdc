@@ -132,7 +132,7 @@ set resets [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 if {$channel_mode eq "shift"} {
     set scan [at_mean_arrival scan_clk]
     set half_scan [expr {0.5 * $scan_period}]
-    set shift_inputs [get_ports {si_* rxf_pop txf_flit* txf_valid ring_in* scan_in* core_rst_n rx_rst_n ring_rst_n}]
+    set shift_inputs [get_ports {si_* rxf_pop rxf_done txf_flit* txf_valid ring_in* scan_in* core_rst_n rx_rst_n ring_rst_n}]
     set shift_outputs [get_ports {so_* rxf_flit* rxf_valid rxf_reset esc_free* ring_out* scan_out* tx_clk}]
     set_input_delay {*}$scan -max $half_scan $shift_inputs
     set_input_delay {*}$scan -min 0 $shift_inputs
@@ -162,9 +162,9 @@ if {$channel_mode eq "shift"} {
     # core side, against the mean arrival of core_clk
     set core [at_mean_arrival core_clk]
 
-    # rxf_pop comes from the top's grant logic late in the cycle
-    set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports rxf_pop]
-    set_input_delay {*}$core -min 0 [get_ports rxf_pop]
+    # rxf_pop and rxf_done come from the top's grant logic late in the cycle
+    set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports {rxf_pop rxf_done}]
+    set_input_delay {*}$core -min 0 [get_ports {rxf_pop rxf_done}]
 
     # txf_flit and txf_valid come straight from the top's crossbar output register
     set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {txf_flit* txf_valid}]
@@ -196,7 +196,7 @@ if {$channel_mode eq "shift"} {
     set rx_core [expr {min($rx_period, $core_period)}]
     set rx_tx [expr {min($rx_period, $tx_period)}]
 
-    # Flits, pointers and the receive-path resets cross between rx_clk and
+    # Flits, pointers, returned places and the receive-path resets cross between rx_clk and
     # core_clk through the asynchronous FIFO and two-flop synchronizers.
     set_max_delay $rx_core -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

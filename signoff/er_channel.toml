@@ -50,9 +50,9 @@ name = ["rxf_flit*", "rxf_valid", "rxf_reset"]
 modes = ["full", "half"]
 output_pct = [0, 70]
 
-# the top's grant decides rxf_pop late in the cycle
+# the top's grant decides rxf_pop and rxf_done late in the cycle
 [[timing.port]]
-name = ["rxf_pop"]
+name = ["rxf_pop", "rxf_done"]
 modes = ["full", "half"]
 input_pct = [0, 65]
 
@@ -126,6 +126,12 @@ reason = "Gray-coded FIFO pointers, one bit changes per step"
 scheme = "qualified"
 from = ["u_fifo.g_entry*.flit_q"]
 reason = "a FIFO word is read only after the synchronized write pointer has passed it"
+
+# returned places into rx_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["returned_gray"]
+reason = "Gray-coded count of returned places, one bit changes per step"
 
 # stop into the transmit clock
 [[crossing]]

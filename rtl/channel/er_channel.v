@@ -24,6 +24,7 @@ module er_channel #(
     output [65:0] rxf_flit,
     output        rxf_valid,
     input         rxf_pop,
+    input         rxf_done,
     output        rxf_reset,
     input  [65:0] txf_flit,
     input         txf_valid,
@@ -74,8 +75,12 @@ module er_channel #(
     wire        fifo_write_valid;
     wire [65:0] fifo_write_flit;
     wire        stop_request;
+    reg  [2:0]  returned_binary;
+    reg  [2:0]  returned_gray;
+    wire [2:0]  returned_binary_next;
 
     wire        escape_ready;
+    wire        escape_head;
     wire [65:0] escape_flit;
     wire        escape_take;
 
@@ -235,6 +240,7 @@ module er_channel #(
         .in_valid     (captured_valid),
         .in_flit      (captured_flit),
         .fifo_room    (fifo_room),
+        .return_gray  (returned_gray),
         .out_valid    (fifo_write_valid),
         .out_flit     (fifo_write_flit),
         .stop_request (stop_request)
@@ -253,6 +259,20 @@ module er_channel #(
         .read_pop      (rxf_pop)
     );
 
+    // Places come back to the skid's stop request as the top takes each
+    // packet's tail, counted here and passed to rx_clk in Gray code.
+    assign returned_binary_next = returned_binary + 3'd1;
+
+    always @(posedge core_clock) begin
+        if (!receive_core_reset_n) begin
+            returned_binary <= 3'd0;
+            returned_gray <= 3'd0;
+        end else if (rxf_done) begin
+            returned_binary <= returned_binary_next;
+            returned_gray <= returned_binary_next ^ {1'b0, returned_binary_next[2:1]};
+        end
+    end
+
     // transmit path
     er_escape_stage u_escape (
         .clk        (core_clock),
@@ -264,6 +284,7 @@ module er_channel #(
         .tx_reset_n (tx_reset_n),
         .out_ready  (escape_ready),
         .out_flit   (escape_flit),
+        .out_head   (escape_head),
         .out_take   (escape_take)
     );
 
@@ -275,6 +296,7 @@ module er_channel #(
         .stop_request (stop_request),
         .forced_stop  (forced_stop),
         .flit_ready   (escape_ready),
+        .flit_head    (escape_head),
         .flit         (escape_flit),
         .flit_take    (escape_take),
         .so_data      (so_data),

@@ -15,6 +15,7 @@ module er_escape_stage (
     input         tx_reset_n,
     output        out_ready,
     output [65:0] out_flit,
+    output        out_head,
     input         out_take
 );
 
@@ -121,5 +122,6 @@ module er_escape_stage (
 
     assign out_ready = read_ready;
     assign out_flit = read_flit;
+    assign out_head = (read_remaining == 4'd0);
 
 endmodule

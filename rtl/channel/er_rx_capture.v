@@ -1,5 +1,6 @@
-// Seam input registers. After a reset of the receive path we drop valid
-// flits until the first one that carries the head marker.
+// Seam input registers. We frame the captured flits by the length bit of each
+// head and drop valid flits that belong to no packet, such as the pad flits
+// that follow a far transmitter reset once the packet it cut is complete.
 module er_rx_capture (
     input         clk,
     input         reset_n,
@@ -18,7 +19,7 @@ module er_rx_capture (
     reg        head_q;
     reg        tail_q;
     reg        stop_q;
-    reg        aligned_q;
+    reg [3:0]  remaining;
 
     // capture
     always @(posedge clk) begin
@@ -31,15 +32,27 @@ module er_rx_capture (
         if (!reset_n) begin
             valid_q <= 1'b0;
             stop_q <= 1'b1;
-            aligned_q <= 1'b0;
         end else begin
             valid_q <= si_valid;
             stop_q <= si_stop;
-            aligned_q <= aligned_q | (valid_q & head_q);
         end
     end
 
-    assign flit_valid = valid_q & (aligned_q | head_q);
+    // packet framing
+    assign flit_valid = valid_q & (head_q | (remaining != 4'd0));
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            remaining <= 4'd0;
+        end else if (flit_valid) begin
+            if (head_q) begin
+                remaining <= data_q[10] ? 4'd8 : 4'd0;
+            end else begin
+                remaining <= remaining - 4'd1;
+            end
+        end
+    end
+
     assign flit = {tail_q, head_q, data_q};
     assign far_stop = stop_q;
 

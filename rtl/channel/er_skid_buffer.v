@@ -1,9 +1,10 @@
 // Flip-flop FIFO between the capture stage and the asynchronous FIFO. A flit
 // bypasses it only while it is empty and the asynchronous FIFO has room, so
-// flits keep their order. Occupancy is kept as a thermometer code so that the
-// stop request can be registered from the occupancy after each edge. A stop
-// request that has been high for 20 cycles drops for 3 cycles while at least
-// 18 entries are free, so that a stopped link still trickles.
+// flits keep their order. The stop request counts the receive path in places
+// of one maximum packet: a place is taken by each captured head and returned
+// when the top has taken the packet's tail. The stop is low with two or more
+// places free, high with none, and with one free it drops for a 2-cycle pulse
+// after 11 cycles high, which lets the far transmitter start one head.
 module er_skid_buffer #(
     parameter SKID_DEPTH = 28
 ) (
@@ -12,13 +13,17 @@ module er_skid_buffer #(
     input         in_valid,
     input  [65:0] in_flit,
     input         fifo_room,
+    input  [2:0]  return_gray,
     output        out_valid,
     output [65:0] out_flit,
     output        stop_request
 );
 
-    localparam STOP_LEVEL = SKID_DEPTH - 21;
-    localparam [4:0] HIGH_CYCLES = 5'd19;
+    // whole maximum packets in the skid, the FIFO and its output register
+    localparam [2:0] PLACES = (SKID_DEPTH + 9) / 9;
+    localparam [2:0] LOW_LIMIT = PLACES - 3'd2;
+    localparam [2:0] PULSE_LEVEL = PLACES - 3'd1;
+    localparam [3:0] HIGH_CYCLES = 4'd11;
 
     reg  [SKID_DEPTH-1:0]    write_select;
     reg  [SKID_DEPTH-1:0]    read_select;
@@ -29,12 +34,15 @@ module er_skid_buffer #(
     wire                     skid_empty;
     wire                     push;
     wire                     pop;
+    wire [2:0]               return_gray_sync;
+    wire [2:0]               returned;
+    reg  [2:0]               returned_seen;
+    reg  [2:0]               counted;
+    wire [2:0]               counted_next;
     reg                      request_q;
-    reg  [4:0]               high_count;
-    reg  [1:0]               trickle_count;
-    wire                     stop_wanted;
-    wire                     trickle_room;
-    wire                     trickle_start;
+    reg  [3:0]               high_count;
+    reg                      pulse_q;
+    wire                     pulse_start;
     integer                  i;
 
     assign skid_empty = ~occupied[0];
@@ -85,32 +93,52 @@ module er_skid_buffer #(
         end
     end
 
-    // stop request and trickle
-    assign stop_wanted = occupied_next[STOP_LEVEL-1];
-    assign trickle_room = ~occupied[SKID_DEPTH-18];
-    assign trickle_start = request_q & stop_wanted & trickle_room & (high_count == HIGH_CYCLES);
+    // place count
+    er_sync #(.WIDTH(3)) u_return_sync (
+        .clk   (clk),
+        .rst_n (reset_n),
+        .d     (return_gray),
+        .q     (return_gray_sync)
+    );
+
+    assign returned = {return_gray_sync[2],
+                       return_gray_sync[2] ^ return_gray_sync[1],
+                       ^return_gray_sync};
+    assign counted_next = counted + {2'd0, in_valid & in_flit[64]} - (returned - returned_seen);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            returned_seen <= 3'd0;
+            counted <= 3'd0;
+        end else begin
+            returned_seen <= returned;
+            counted <= counted_next;
+        end
+    end
+
+    // stop request and pulse
+    assign pulse_start = request_q & (high_count == HIGH_CYCLES);
 
     always @(posedge clk) begin
         if (!reset_n) begin
             request_q <= 1'b1;
-            high_count <= 5'd0;
-            trickle_count <= 2'd0;
-        end else if (trickle_count != 2'd0) begin
+            high_count <= 4'd0;
+            pulse_q <= 1'b0;
+        end else if (counted_next <= LOW_LIMIT) begin
             request_q <= 1'b0;
-            high_count <= 5'd0;
-            trickle_count <= trickle_count - 2'd1;
-        end else if (trickle_start) begin
+            high_count <= 4'd0;
+            pulse_q <= 1'b0;
+        end else if ((counted_next == PULSE_LEVEL) & (pulse_q | pulse_start)) begin
             request_q <= 1'b0;
-            high_count <= 5'd0;
-            trickle_count <= 2'd2;
+            high_count <= 4'd0;
+            pulse_q <= ~pulse_q;
         end else begin
-            request_q <= stop_wanted;
-            if (request_q & stop_wanted) begin
-                if (high_count != HIGH_CYCLES) begin
-                    high_count <= high_count + 5'd1;
-                end
-            end else begin
-                high_count <= 5'd0;
+            request_q <= 1'b1;
+            pulse_q <= 1'b0;
+            if (!request_q) begin
+                high_count <= 4'd1;
+            end else if (high_count != HIGH_CYCLES) begin
+                high_count <= high_count + 4'd1;
             end
         end
     end

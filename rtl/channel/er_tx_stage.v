@@ -1,7 +1,10 @@
 // Transmit stage on the transmit clock. The 68 seam output flops take one
-// flit per cycle from the escape-ring stage while the synchronized si_stop is
-// low. After reset it first sends 8 pad flits, which also wait for si_stop.
-// In test_mode the seam is held quiet by gates behind the flops.
+// flit per cycle from the escape-ring stage. The synchronized si_stop is read
+// only ahead of a head, so a packet once started goes out whole. A head may
+// follow another within 11 cycles only on a stop that has been low for 3
+// cycles, which the far receiver's 2-cycle pulse never gives. After reset we
+// first send 8 pad flits, which wait for si_stop. In test_mode the seam is
+// held quiet by gates behind the flops.
 module er_tx_stage (
     input         clk,
     input         reset_n,
@@ -10,6 +13,7 @@ module er_tx_stage (
     input         stop_request,
     input         forced_stop,
     input         flit_ready,
+    input         flit_head,
     input  [65:0] flit,
     output        flit_take,
     output [63:0] so_data,
@@ -19,12 +23,23 @@ module er_tx_stage (
     output        so_stop
 );
 
+    localparam [3:0] WINDOW = 4'd11;
+    localparam [1:0] STEADY_LOW = 2'd3;
+
     wire       far_stop_sync;
     wire       stop_request_sync;
     reg  [3:0] pads_left;
     wire       pad_phase;
     wire       launch_pad;
     wire       launch_flit;
+    wire       launch_head;
+    wire       head_allowed;
+    reg  [1:0] low_cycles;
+    wire [1:0] low_now;
+    reg  [3:0] last_head_age;
+    reg  [3:0] previous_head_age;
+    wire [3:0] last_head_older;
+    wire [3:0] previous_head_older;
 
     reg [63:0] so_data_q;
     reg        so_valid_q;
@@ -47,10 +62,37 @@ module er_tx_stage (
         .q     (stop_request_sync)
     );
 
+    // head window
+    assign low_now = far_stop_sync ? 2'd0 :
+                     (low_cycles == STEADY_LOW) ? STEADY_LOW : low_cycles + 2'd1;
+    assign last_head_older = (last_head_age == WINDOW) ? WINDOW : last_head_age + 4'd1;
+    assign previous_head_older = (previous_head_age == WINDOW) ? WINDOW : previous_head_age + 4'd1;
+    assign head_allowed = ~far_stop_sync &
+                          ((last_head_age == WINDOW) |
+                           ((previous_head_age == WINDOW) & (low_now == STEADY_LOW)));
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            low_cycles <= 2'd0;
+            last_head_age <= WINDOW;
+            previous_head_age <= WINDOW;
+        end else begin
+            low_cycles <= low_now;
+            if (launch_head) begin
+                last_head_age <= 4'd0;
+                previous_head_age <= last_head_older;
+            end else begin
+                last_head_age <= last_head_older;
+                previous_head_age <= previous_head_older;
+            end
+        end
+    end
+
     // launch
     assign pad_phase = (pads_left != 4'd0);
     assign launch_pad = pad_phase & ~far_stop_sync;
-    assign launch_flit = ~pad_phase & ~far_stop_sync & flit_ready & reset_n;
+    assign launch_flit = ~pad_phase & flit_ready & reset_n & (~flit_head | head_allowed);
+    assign launch_head = launch_flit & flit_head;
     assign flit_take = launch_flit;
 
     always @(posedge clk) begin

@@ -120,6 +120,7 @@ module blansko_er (
     wire [263:0] rxf_flit;
     wire [3:0]   rxf_valid;
     wire [3:0]   rxf_pop;
+    wire [3:0]   rxf_done;
     wire [3:0]   rxf_reset;
     wire [7:0]   esc_free;
 
@@ -222,6 +223,7 @@ module blansko_er (
         .rxf_flit   (rxf_flit[0 +: 66]),
         .rxf_valid  (rxf_valid[0]),
         .rxf_pop    (rxf_pop[0]),
+        .rxf_done   (rxf_done[0]),
         .rxf_reset  (rxf_reset[0]),
         .txf_flit   (output_flit[0 +: 66]),
         .txf_valid  (output_valid[0]),
@@ -256,6 +258,7 @@ module blansko_er (
         .rxf_flit   (rxf_flit[66 +: 66]),
         .rxf_valid  (rxf_valid[1]),
         .rxf_pop    (rxf_pop[1]),
+        .rxf_done   (rxf_done[1]),
         .rxf_reset  (rxf_reset[1]),
         .txf_flit   (output_flit[66 +: 66]),
         .txf_valid  (output_valid[1]),
@@ -290,6 +293,7 @@ module blansko_er (
         .rxf_flit   (rxf_flit[132 +: 66]),
         .rxf_valid  (rxf_valid[2]),
         .rxf_pop    (rxf_pop[2]),
+        .rxf_done   (rxf_done[2]),
         .rxf_reset  (rxf_reset[2]),
         .txf_flit   (output_flit[132 +: 66]),
         .txf_valid  (output_valid[2]),
@@ -324,6 +328,7 @@ module blansko_er (
         .rxf_flit   (rxf_flit[198 +: 66]),
         .rxf_valid  (rxf_valid[3]),
         .rxf_pop    (rxf_pop[3]),
+        .rxf_done   (rxf_done[3]),
         .rxf_reset  (rxf_reset[3]),
         .txf_flit   (output_flit[198 +: 66]),
         .txf_valid  (output_valid[3]),
@@ -350,6 +355,7 @@ module blansko_er (
         .rxf_valid        (rxf_valid[0]),
         .rxf_reset        (rxf_reset[0]),
         .rxf_pop          (rxf_pop[0]),
+        .rxf_done         (rxf_done[0]),
         .route_table      (route_table[0 +: 12]),
         .selected         (input_selected[0]),
         .request          (input_request[0 +: 8]),
@@ -370,6 +376,7 @@ module blansko_er (
         .rxf_valid        (rxf_valid[1]),
         .rxf_reset        (rxf_reset[1]),
         .rxf_pop          (rxf_pop[1]),
+        .rxf_done         (rxf_done[1]),
         .route_table      (route_table[12 +: 12]),
         .selected         (input_selected[1]),
         .request          (input_request[8 +: 8]),
@@ -390,6 +397,7 @@ module blansko_er (
         .rxf_valid        (rxf_valid[2]),
         .rxf_reset        (rxf_reset[2]),
         .rxf_pop          (rxf_pop[2]),
+        .rxf_done         (rxf_done[2]),
         .route_table      (route_table[24 +: 12]),
         .selected         (input_selected[2]),
         .request          (input_request[16 +: 8]),
@@ -410,6 +418,7 @@ module blansko_er (
         .rxf_valid        (rxf_valid[3]),
         .rxf_reset        (rxf_reset[3]),
         .rxf_pop          (rxf_pop[3]),
+        .rxf_done         (rxf_done[3]),
         .route_table      (route_table[36 +: 12]),
         .selected         (input_selected[3]),
         .request          (input_request[24 +: 8]),

@@ -11,6 +11,7 @@ module er_receive_input (
     input         rxf_valid,
     input         rxf_reset,
     output        rxf_pop,
+    output        rxf_done,
     input  [11:0] route_table,
     input         selected,
     output [7:0]  request,
@@ -71,6 +72,11 @@ module er_receive_input (
 
     assign take = selected & present_valid;
     assign granted = selected & idle;
+
+    // The partition returns the packet's place to the far side as we take
+    // its last flit. Zero flits that complete a packet under rxf_reset
+    // return none, since the reset clears the count.
+    assign rxf_done = take & present_last & ~completing & ~rxf_reset;
 
     // hold register
     always @(posedge clk) begin

@@ -42,6 +42,7 @@ module rate_switch_gls_tb;
     wire [65:0] rxf_flit;
     wire        rxf_valid;
     wire        rxf_pop;
+    wire        rxf_done;
     wire        rxf_reset;
     reg  [65:0] txf_flit = 66'd0;
     reg         txf_valid = 1'b0;
@@ -69,6 +70,7 @@ module rate_switch_gls_tb;
         .rxf_flit   (rxf_flit),
         .rxf_valid  (rxf_valid),
         .rxf_pop    (rxf_pop),
+        .rxf_done   (rxf_done),
         .rxf_reset  (rxf_reset),
         .txf_flit   (txf_flit),
         .txf_valid  (txf_valid),
@@ -200,6 +202,18 @@ module rate_switch_gls_tb;
 
     assign rxf_pop = rxf_valid & pop_enable;
 
+    // A place goes back to the far transmitter with each packet's last flit.
+    reg  [3:0]  rx_remaining = 4'd0;
+
+    assign rxf_done = rxf_pop & ((rx_remaining == 4'd0) ? ~rxf_flit[10] : (rx_remaining == 4'd1));
+
+    always @(posedge core_clk) begin
+        if (rxf_reset === 1'b1)
+            rx_remaining <= 4'd0;
+        else if (rxf_pop === 1'b1)
+            rx_remaining <= (rx_remaining == 4'd0) ? (rxf_flit[10] ? 4'd8 : 4'd0) : rx_remaining - 4'd1;
+    end
+
     always @(posedge core_clk) begin
         if (core_latency > 0.0) begin
             // sample just before the register edge
@@ -273,12 +287,20 @@ module rate_switch_gls_tb;
         end
     end
 
-    // far transmitter, stopped by so_stop through a capture flop and two synchronizer flops
-    reg stop_capture = 1'b1;
-    reg stop_first = 1'b1;
-    reg stop_seen = 1'b1;
-    reg far_started = 1'b0;
+    // Far transmitter, sending back what the far receiver took. It reads so_stop
+    // through a capture flop and two synchronizer flops, only ahead of a head,
+    // and starts a second head within 11 cycles only on a stop low for 3 cycles.
+    reg        stop_capture = 1'b1;
+    reg        stop_first = 1'b1;
+    reg        stop_seen = 1'b1;
     reg [65:0] far_flit;
+    integer    far_remaining = 0;
+    integer    far_low = 0;
+    integer    far_low_now;
+    integer    last_head_age = 11;
+    integer    previous_head_age = 11;
+    reg        far_send;
+    reg        far_head;
 
     always @(posedge tx_clk) stop_capture <= so_stop;
 
@@ -289,15 +311,23 @@ module rate_switch_gls_tb;
         si_head <= 1'b0;
         si_tail <= 1'b0;
         si_data <= 64'd0;
-        if (traffic_on && stop_seen === 1'b0 && ($random & 15) != 0) begin
-            if (loop_out < loop_in && far_started) begin
-                far_flit = loop_queue[loop_out % DEPTH];
-                loop_out = loop_out + 1;
-            end else begin
-                far_flit = {$random, $random, $random};
-                far_flit[64] = !far_started || ($random & 7) == 0;
-            end
-            far_started = 1'b1;
+        far_low_now = (stop_seen !== 1'b0) ? 0 : (far_low < 3 ? far_low + 1 : 3);
+        far_low = far_low_now;
+        far_head = (far_remaining == 0);
+        far_send = loop_out < loop_in && ($random & 15) != 0;
+        if (far_send && far_head)
+            far_send = stop_seen === 1'b0 && (last_head_age >= 11 || (previous_head_age >= 11 && far_low_now == 3));
+        if (far_send && far_head) begin
+            previous_head_age = last_head_age < 11 ? last_head_age + 1 : 11;
+            last_head_age = 0;
+        end else begin
+            previous_head_age = previous_head_age < 11 ? previous_head_age + 1 : 11;
+            last_head_age = last_head_age < 11 ? last_head_age + 1 : 11;
+        end
+        if (far_send) begin
+            far_flit = loop_queue[loop_out % DEPTH];
+            loop_out = loop_out + 1;
+            far_remaining = far_head ? (far_flit[10] ? 8 : 0) : far_remaining - 1;
             si_valid <= 1'b1;
             si_tail <= far_flit[65];
             si_head <= far_flit[64];
@@ -415,11 +445,12 @@ module rate_switch_gls_tb;
         traffic_on = 1'b0;
         wait (packet_left == 0);
         drain = 0;
-        while ((tx_read < tx_written || rx_read < rx_launched) && drain < 3000) begin
+        while ((tx_read < tx_written || loop_out < loop_in || rx_read < rx_launched) && drain < 3000) begin
             #1.0;
             drain = drain + 1;
         end
         if (tx_read < tx_written) fail($sformatf("%0d of %0d written flits never left on so", tx_written - tx_read, tx_written));
+        if (loop_out < loop_in) fail($sformatf("%0d of %0d flits never sent back", loop_in - loop_out, loop_in));
         if (rx_read < rx_launched) fail($sformatf("%0d of %0d launched flits never reached rxf", rx_launched - rx_read, rx_launched));
         if (pads_seen != 8) fail($sformatf("%0d pad flits after reset", pads_seen));
 

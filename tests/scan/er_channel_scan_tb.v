@@ -36,7 +36,7 @@ module er_channel_scan_tb;
         .tx_clk(tx_clk), .so_data(so_data), .so_valid(so_valid), .so_head(so_head), .so_tail(so_tail),
         .so_stop(so_stop),
         .core_clk(core_clk), .core_rst_n(noise[5]),
-        .rxf_flit(rxf_flit), .rxf_valid(rxf_valid), .rxf_pop(noise[6]), .rxf_reset(rxf_reset),
+        .rxf_flit(rxf_flit), .rxf_valid(rxf_valid), .rxf_pop(noise[6]), .rxf_done(noise[9]), .rxf_reset(rxf_reset),
         .txf_flit({noise[1:0], noise}), .txf_valid(noise[7]), .esc_free(esc_free),
         .ring_clk(ring_clk), .ring_rst_n(noise[8]), .ring_in(noise[15:8]), .ring_out(ring_out),
         .scan_clk(scan_clk), .test_mode(1'b1), .scan_en(1'b1),
