@@ -51,20 +51,38 @@ Seam timing
 ~~~~~~~~~~~
 
 A flit is on the seam in each ``rx_clkN`` cycle in which ``siN_valid`` is high.
-The far die must not send while it sees our ``soN_stop`` high, but flits in
-flight are taken: our receive path holds up to 12 flits after it raises
-``soN_stop``, and stop may drop for a short trickle (see :doc:`plan`). Inputs
-are valid from 350 ps before to 350 ps after each rising edge of ``rx_clkN`` at
-the pins at full rate, and 850 ps at half rate.
+Inputs are valid from 350 ps before to 350 ps after each rising edge of
+``rx_clkN`` at the pins at full rate, and 850 ps at half rate. Our outputs
+switch within 100 ps of the falling edge of ``tx_clkN`` at the pins, so the far
+die captures on its rising edge.
 
-Our outputs switch within 100 ps of the falling edge of ``tx_clkN`` at the pins,
-so the far die captures on its rising edge. We send one flit per ``tx_clkN``
-cycle while the synchronized ``siN_stop`` is low. After ``siN_stop`` rises at
-our pins, flits may still leave for one ``rx_clkN`` cycle and three of our
-``tx_clkN`` cycles.
+Packets cross the seam whole. Once a head has gone out, the rest of its packet
+follows whatever the stop does, one flit per cycle or with idle cycles where the
+sender has no flit yet. The stop is read only ahead of a head. Both dies follow
+the same rules:
+
+* A receive path holds four places of one maximum packet (its skid, FIFO and
+  FIFO register hold 37 flits). A head takes a place as it is captured, and the
+  place comes back when the top has taken the packet's last flit.
+* The receiver's stop is low with two or more places free and high with none.
+  With one place free it is high, and after 11 ``rx_clkN`` cycles high it drops
+  for a pulse of exactly 2 cycles, then stays high at least 11 cycles more.
+* The sender starts a head only while its synchronized stop is low. A second
+  head within 11 cycles of the last one needs the stop low in this cycle and
+  the 2 before, which a pulse never gives. A pulse therefore lets exactly one
+  head through.
+
+The window of 11 cycles is the longest time from a head's launch until the
+sender sees the stop that counts it, with the receiver at half rate. Rings of
+bridges stay free of deadlock only when every die on the ring keeps these
+rules. The place model and the ring simulation behind them are described in
+:doc:`models`.
 
 After our core reset, the first 8 flits sent are pad flits: valid, no head, no
-tail, data zero.
+tail, data zero. Each waits for a low synchronized stop. The receiver frames
+flits by the length bit of each head and drops a valid flit that belongs to no
+packet, so the pads complete a packet that the reset cut and are dropped
+otherwise.
 
 Mesh ports
 ~~~~~~~~~~
@@ -90,6 +108,7 @@ Port               Dir    Width  Clock         Side   Function
 ``rxf_flit``       out    66     ``core_clk``  south  receive FIFO output register
 ``rxf_valid``      out    1      ``core_clk``  south  ``rxf_flit`` holds a flit
 ``rxf_pop``        in     1      ``core_clk``  south  the top takes the flit this cycle
+``rxf_done``       in     1      ``core_clk``  south  the top has taken a packet's last flit
 ``rxf_reset``      out    1      ``core_clk``  south  the receive path's core side is in reset
 ``txf_flit``       in     66     ``core_clk``  south  flit into the escape-ring stage
 ``txf_valid``      in     1      ``core_clk``  south  ``txf_flit`` is written this cycle
@@ -107,7 +126,10 @@ Port               Dir    Width  Clock         Side   Function
 ``scan_out``       out    12     ``scan_clk``  south  chain outputs
 =================  =====  =====  ============  =====  =========================================
 
-``rxf_pop`` must be high only while ``rxf_valid`` is high. ``txf_valid`` must
+``rxf_pop`` must be high only while ``rxf_valid`` is high. ``rxf_done`` is high
+once per packet, in the cycle in which the top takes its last flit from
+``rxf_flit`` or from its own hold register, and never for the zero flits that
+complete a packet under ``rxf_reset``. ``txf_valid`` must
 write a head only when a place is free, as the bubble test at the top ensures.
 The flits of one packet arrive in order and may have idle cycles between them,
 since a packet from a receive input is cut through at the rate it arrives.
@@ -167,14 +189,15 @@ A ring write to a route table during traffic   takes effect at one core edge; a 
                                                it uses the new entry
 A ring write and a ring reset meet             a write the core side has seen completes with its
                                                own address and data; otherwise it is lost
-Stop rises as a rate switch starts             ``soN_stop`` is forced high first, so at most 12
-                                               flits arrive after our stop request; none lost
-Far stop rises during our rate switch          our transmitter halts at the next ``tx_clk``
-                                               edge of either rate after synchronization
+Stop rises as a rate switch starts             ``soN_stop`` is forced high first; the places
+                                               already counted cover every flit that follows
+Far stop rises during our rate switch          a started packet goes on at the new rate; the
+                                               next head waits for the stop to fall
 ``rx_rst_nN`` during a granted packet          the top completes it with zero flits and counts
                                                it; later packets follow intact
-Far transmitter reset during a packet          its 8 pad flits complete it or are dropped and
-                                               counted
+Far transmitter reset during a packet          its 8 pad flits complete it, and the top
+                                               counts a marker mismatch; pads beyond the
+                                               packet are dropped at capture
 ``rxf_pop`` and ``rxf_reset`` in one cycle     the pop is ignored; the flit is lost with the
                                                reset
 =============================================  ===============================================

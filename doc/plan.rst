@@ -66,6 +66,9 @@ For example, a nine-flit packet whose ``len`` bit is corrupted to 0 leaves as a
 one-flit packet, and its eight remaining flits arrive at an idle input without
 a head marker, are dropped and add 8 to the headless counter. A packet sent
 without its tail marker is delivered intact and adds 1 to the marker counter.
+On a seam input the partition's capture stage frames in the same way and drops
+flits outside a packet before they take room in the receive path, so the
+headless counters of inputs 0 to 3 do not count them.
 
 Routing
 -------
@@ -199,8 +202,11 @@ Partition data flow
 Receive path
 ~~~~~~~~~~~~
 
-The capture stage registers the 68 seam inputs on ``rx_clk``. After any reset
-of the receive path it drops valid flits until one carries the head marker.
+The capture stage registers the 68 seam inputs on ``rx_clk`` and frames the
+valid flits by the length bit of each head. A valid flit that belongs to no
+packet is dropped there, so a receive path holds only whole packets or the
+front of one. That covers the pad flits after a far transmitter reset and any
+flit before the first head after a reset of the receive path.
 
 The skid buffer is a flip-flop FIFO of ``SKID_DEPTH`` entries on ``rx_clk``. A
 captured flit bypasses it only while the skid is empty and the asynchronous
@@ -215,69 +221,78 @@ receive path delivers one flit per cycle.
 Stop
 ~~~~
 
-``so_stop`` halts the far transmitter. The skid raises a stop request on
-``rx_clk``. It is synchronized into our ``tx_clk`` domain (two flops) and
-launched by the ``so_stop`` output flop among the other seam outputs, so it
-travels with our forwarded clock.
+The stop counts the receive path in places, each room for one maximum packet.
+The skid's 28 entries, the FIFO's 8 and the FIFO register hold 37 flits, so a
+receive path has ``PLACES = (SKID_DEPTH + 9) / 9 = 4`` places. Packets cross
+the seam whole, so that a place once taken is always filled and always freed,
+whatever the stop does meanwhile.
 
-The round trip is the number of flits that can still reach our capture stage
-after the stop request register rises. Let ``Tt`` be our transmit period and
-``Tr`` the receive period (the far transmitter's). Register by register:
+A captured head takes a place at the next ``rx_clk`` edge. The top returns it
+with ``rxf_done`` when it takes the packet's last flit, from the FIFO register
+or from its hold register, not when the flit leaves the FIFO. A place returned
+only when the next packet leaves would stay counted behind a front that waits
+for a full stage, and the ring would lock. The partition counts the returns in
+a 3-bit Gray counter on ``core_clk``, which crosses to ``rx_clk`` through a
+two-flop synchronizer. The count takes a return 3 or 4 ``rx_clk`` cycles after
+the top took the tail.
 
-======================================================  ======================
-Step                                                    Worst case
-======================================================  ======================
-stop request to first synchronizer stage on ``tx_clk``  ``Tt``
-second synchronizer stage                               ``Tt``
-``so_stop`` output flop                                 ``Tt``
-far capture, on the rising edge of our forwarded clock  ``0.5 Tt``
-far synchronizer into the far ``tx_clk``                ``2 Tr``
-far transmit stage sees the stop                        its next edge
-flits launched up to that edge                          ``(3.5 Tt + 2 Tr)/Tr + 1``
-flits on the wires and in our capture register          2
-======================================================  ======================
+The skid registers a stop request on ``rx_clk`` from the count after each edge:
 
-This gives ``A = (3.5 Tt + 2 Tr)/Tr + 3`` flits:
+============  ===================================================================
+Places taken  Stop request
+============  ===================================================================
+0 to 2        low
+3             high; after 11 cycles high, low for exactly 2 cycles, then high for
+              at least 11 cycles again
+4             high
+============  ===================================================================
 
-=================================  ======  ======  ====
-Our transmitter, far transmitter   Tt      Tr      A
-=================================  ======  ======  ====
-full, full                         1 ns    1 ns    9
-half, full                         2 ns    1 ns    12
-full, half                         1 ns    2 ns    7
-half, half                         2 ns    2 ns    9
-=================================  ======  ======  ====
+The request is synchronized into our ``tx_clk`` domain (two flops) and launched
+by the ``so_stop`` output flop among the other seam outputs, so it travels with
+our forwarded clock.
 
-A rate switch stops ``tx_clk`` for up to 5.5 ns, which would lengthen
-the synchronizer steps (plan review R5). The switch therefore first forces
-``so_stop`` high at the output flop and waits until it has been launched, so no
-stop is in transit on a paused clock. The worst case stays ``A = 12``.
+The sender reads its synchronized stop only ahead of a head. It starts a head
+only while that stop is low, and within 11 transmit cycles of its last head
+only if the stop has also been low for the 2 cycles before. A started packet
+follows at the rate the escape stage supplies it. The window is the time in
+which the sender decides blind. After a head's launch the count and the request
+take 1 receiver cycle, the receiver's synchronizer, ``so_stop`` and the capture
+at the sender 4 more, and the sender's synchronizer 2 of its own cycles:
 
-The skid raises the stop request while it holds ``STOP_LEVEL = SKID_DEPTH - 21``
-flits or more, counted after the push and pop of each edge. At most 12 more arrive, so at least 9 entries, room for a whole
-packet, are free once the link has settled. ``SKID_DEPTH`` must be at least 22.
-We use 28 (see *Size*), which gives ``STOP_LEVEL = 7``.
+=================================  =====================================
+Sender, receiver                   Sender cycles from launch to decision
+=================================  =====================================
+equal rates                        5, or 7 with both synchronizers late
+full rate sender, half receiver    11
+=================================  =====================================
+
+A request that has been high for 11 cycles has therefore counted every head
+sent on the earlier low level, and its pulse lets exactly one more head in. A
+pulse of 2 cycles is the shortest that a half-rate receiver's synchronizer
+always samples, and a sender sees it for at most 2 cycles at any rate, so 3 low
+cycles mean a steady low. At most 4 packets are ever counted, so the receive
+path never holds more than 36 flits.
+
+A rate switch stops ``tx_clk`` for up to 5.5 ns (plan review R5). The switch
+first forces ``so_stop`` high at the output flop and waits until it has been
+launched. The places already counted cover every flit that can follow, so the
+pause only delays the next head. The count and the pulse are timed in
+``rx_clk`` cycles, which are the far transmitter's own and pause with it.
 
 Stopped links in a full ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In a congested ring every skid can be above its stop level while one escape
-stage holds the ring's last free place. A through packet takes it and frees up
-to 9 skid entries, but the skid can still be above its stop level, so the
-upstream stage cannot send and the free place does not move upstream. To keep
-the link alive, the skid lets a stopped link trickle: when the stop request has
-been high for 20 ``rx_clk`` cycles (every flit in flight has arrived) and at
-least 18 entries are free, it drops the request for 3 ``rx_clk`` cycles and
-raises it again. The count of 20 saturates, so a trickle starts as soon as 18
-entries are free after that. The far transmitter sees the drop as at most 7
-flits. The trickle is timed in ``rx_clk`` cycles, which pause with the far
-transmitter's clock during its rate switch, and the seam model shows that a
-drop started just before such a pause lets up to 9 flits in. Starting only
-with 18 free keeps the 9 entries free that a whole packet needs. This lets a
-stopped link move flits whenever 18 entries are free. It does not guarantee
-that a whole upstream packet moves after one packet leaves the skid, so the
-ring argument for receive paths is still open; see :doc:`design_review` and
-:doc:`models`.
+In a congested ring every receive path can count 3 or 4 places while one escape
+stage holds the ring's last free place. A through packet takes it and its
+receive path, after the top has taken its tail, returns a place. With 3 places
+counted the receiver's pulse lets the upstream sender start exactly one packet,
+so the free place moves upstream and the ring drains. The rules come from the
+place model, and the register-level model and the ring simulation check them
+(see :doc:`models`).
+
+The cost is the rate of one-flit packets into a loaded receive path: at most
+two heads in 11 cycles. Nine-flit streams keep one flit per cycle, with a head
+every 9 cycles.
 
 Escape-ring stage and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,11 +304,13 @@ is ``core_clk`` or ``core_clk`` divided by two, the crossing is synchronous
 and timed.
 
 The transmit stage launches one flit per ``tx_clk`` cycle on the 68 seam output
-flops while the synchronized ``si_stop`` is low and the stage holds a flit.
+flops while the stage holds a flit, and starts each head under the rules of
+the stop section.
 In a cycle without a flit, ``so_data``, ``so_head`` and ``so_tail`` are zero.
 After its reset ends, the transmit stage first sends 8 pad flits (``valid``
-high, ``head`` and ``tail`` low, data zero). A packet cut by our core reset is
-then completed or dropped by the far die's framing, and the next packet is
+high, ``head`` and ``tail`` low, data zero), each while the synchronized
+``si_stop`` is low. A packet cut by our core reset is completed by them at the
+far die, which drops the pads that belong to no packet, and the next packet is
 delivered intact.
 
 Rates and the rate switch
@@ -396,14 +413,16 @@ while its resets are low, for at least 16 cycles of ``core_clk`` and 8 of
     reset leaves the rate at half, and the switch to full follows the release
     with the normal sequence. At full rate the full gate stays enabled and
     ``tx_clk`` does not pause. The divider is reset only while its gate is disabled. After the
-    release the transmit stage sends its 8 pad flits, and like flits they wait
+    release the transmit stage sends its 8 pad flits, and like heads they wait
     while the synchronized ``si_stop`` is high.
 
 ``rx_rst_nN`` alone
     Resets the capture stage, the skid buffer, both FIFO pointers and the
     FIFO output register of channel ``N``, and holds ``soN_stop`` high. The
     captured ``si_stop`` and its synchronizer reset to 1, so our transmitter
-    halts until a real sample of the far die's stop arrives. The receive side
+    finishes the packet it has started and sends no head until a real sample
+    of the far die's stop arrives. The place count and the return counter
+    restart at zero. The receive side
     leaves reset only after the core side has left it. The partition raises
     ``rxf_reset`` on ``core_clk`` while its core side is in reset. If the top
     has granted a packet from that input and not yet counted its tail, it
@@ -589,8 +608,8 @@ The plan estimates 21,000 cells per partition and 16,000 at the top plus the
 SRAMs. ``SKID_DEPTH`` moves the partition's size most, about 300 cells an
 entry at the first synthesis (14,626 cells at 16 entries, 16,571 at 22 and
 18,372 at 28, in a Yosys count without scan). We set it to 28, the deepest
-accepted. That brings the partition nearest its estimate, and the deeper skid
-also keeps 9 entries free above a stop level of 7, as the stop section needs.
+accepted. That brings the partition nearest its estimate, and with the FIFO
+it gives the receive path four places, as the stop section needs.
 
 The flow's synthesis gives 19,342 cells for the partition, 8% under its
 estimate, and 26,072 for the top, 63% over. At the top the queues dominate:
