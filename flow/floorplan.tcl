@@ -92,6 +92,11 @@ if {[info exists ::env(DIE_WIDTH)]} {
     set c [expr {4.0 * $margin * $margin - $core_target}]
     set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
     set die_width [snap $die_width [expr {2 * $site_width}]]
+    # the outline goal caps the die, and utilization rises instead
+    if {[info exists ::env(DIE_AREA_MAX)]} {
+        set widest [snap_down [expr {sqrt($::env(DIE_AREA_MAX) / $aspect)}] [expr {2 * $site_width}]]
+        set die_width [expr {min($die_width, $widest)}]
+    }
     set die_height [expr {$aspect * $die_width}]
 }
 set core_top [expr {$margin + [snap_down [expr {$die_height - 2 * $margin}] $row_height]}]

@@ -59,7 +59,7 @@ MACRO_LEFS_er_channel := $(SRAM_LEF)
 MACRO_LIBS_SS_er_channel := $(SRAM_LIB)
 MACRO_LIBS_FF_er_channel := $(SRAM_LIB)
 MACRO_LIBS_TT_er_channel := $(SRAM_LIB)
-LEVEL_SETTINGS_er_channel := CORE_UTILIZATION=58 ASPECT=2 MAX_ROUTING_LAYER=M6 MAX_SUPPLY_LAYER=M6 SCAN_CHAINS=12
+LEVEL_SETTINGS_er_channel := CORE_UTILIZATION=58 ASPECT=2 DIE_AREA_MAX=5832 MAX_ROUTING_LAYER=M6 MAX_SUPPLY_LAYER=M6 SCAN_CHAINS=12
 
 RTL_blansko_er ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(FLOW_ROOT)/rtl/lib/*.v))
 SDC_blansko_er ?= $(FLOW_ROOT)/constraints/blansko_er.sdc

@@ -1,8 +1,9 @@
 // Transmit stage on the transmit clock. The 68 seam output flops take one
 // flit per cycle from the escape-ring stage. The synchronized si_stop is read
 // only ahead of a head, so a packet once started goes out whole. A head may
-// follow another within 11 cycles only on a stop that has been low for 3
-// cycles, which the far receiver's 2-cycle pulse never gives. After reset we
+// follow another within 11 cycles only on a stop that has been low for 6
+// cycles. The far receiver's 2-cycle pulse reaches us through two crossings
+// between the dies' clocks and can arrive up to 5 cycles long. After reset we
 // first send 8 pad flits, which wait for si_stop. In test_mode the seam is
 // held quiet by gates behind the flops.
 module er_tx_stage (
@@ -24,7 +25,7 @@ module er_tx_stage (
 );
 
     localparam [3:0] WINDOW = 4'd11;
-    localparam [1:0] STEADY_LOW = 2'd3;
+    localparam [2:0] STEADY_LOW = 3'd6;
 
     wire       far_stop_sync;
     wire       stop_request_sync;
@@ -34,8 +35,8 @@ module er_tx_stage (
     wire       launch_flit;
     wire       launch_head;
     wire       head_allowed;
-    reg  [1:0] low_cycles;
-    wire [1:0] low_now;
+    reg  [2:0] low_cycles;
+    wire [2:0] low_now;
     reg  [3:0] last_head_age;
     reg  [3:0] previous_head_age;
     wire [3:0] last_head_older;
@@ -63,8 +64,8 @@ module er_tx_stage (
     );
 
     // head window
-    assign low_now = far_stop_sync ? 2'd0 :
-                     (low_cycles == STEADY_LOW) ? STEADY_LOW : low_cycles + 2'd1;
+    assign low_now = far_stop_sync ? 3'd0 :
+                     (low_cycles == STEADY_LOW) ? STEADY_LOW : low_cycles + 3'd1;
     assign last_head_older = (last_head_age == WINDOW) ? WINDOW : last_head_age + 4'd1;
     assign previous_head_older = (previous_head_age == WINDOW) ? WINDOW : previous_head_age + 4'd1;
     assign head_allowed = ~far_stop_sync &
@@ -73,7 +74,7 @@ module er_tx_stage (
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            low_cycles <= 2'd0;
+            low_cycles <= 3'd0;
             last_head_age <= WINDOW;
             previous_head_age <= WINDOW;
         end else begin

@@ -1,9 +1,15 @@
 `timescale 1ns/1ps
-// Bridges joined on channel 0 into one escape ring, filled until every link is stopped
+// Bridges joined on channel 0 into one escape ring, filled until every link is stopped.
+// Besides delivery we check each receive path's places, the skid, and the stop rule on
+// both sides of every link.
 module er_ring_tb;
-    localparam int BRIDGES = 2;
+    parameter int BRIDGES = 2;
     localparam int PACKET_LIMIT = 96;
-    localparam int STOP_LEVEL = 7;
+    localparam int SKID_DEPTH = 28;
+    localparam int PLACES = 4;
+    localparam int WINDOW = 11;
+    localparam int HIGH_CYCLES = 11;
+    localparam int REPORT_LIMIT = 5;
 
     // run control
     real    drain_bound_ns = 15000.0;
@@ -43,15 +49,46 @@ module er_ring_tb;
     logic [7:0]  ring_in [BRIDGES];
     wire  [7:0]  ring_out [BRIDGES];
 
+    // probes of channel 0 and receive input 0
     int          skid_now [BRIDGES];
+    int          places_now [BRIDGES];
     bit          request_now [BRIDGES];
     int          free_now [BRIDGES];
     bit          hold_now [BRIDGES];
     bit          withhold_now [BRIDGES];
-    int          trickle_now [BRIDGES];
     bit          nine_now [BRIDGES];
     bit          clocks_ready = 1'b0;
     int          trace_ns = 0;
+
+    // packets in each receive path by our own count, from the captured head to the top's take of the tail
+    int          held [BRIDGES];
+    int          error_count = 0;
+
+    task automatic fail(string message);
+        $display("RING SIM FAIL at %0.1f ns: %s", $realtime, message);
+        error_count++;
+    endtask
+
+    // Each check shows its first few failures and counts the rest.
+    localparam int CHECKS = 8;
+    localparam int COUNT_BELOW_HELD = 0;
+    localparam int COUNT_ABOVE_PLACES = 1;
+    localparam int HELD_ABOVE_PLACES = 2;
+    localparam int SKID_OVERFLOW = 3;
+    localparam int PAUSE_IN_PACKET = 4;
+    localparam int HEADS_IN_WINDOW = 5;
+    localparam int SENDER_RULE = 6;
+    localparam int REQUEST_RULE = 7;
+    int          check_failures [CHECKS];
+    string       check_name [CHECKS] = '{"place count below packets held", "place count above 4", "packets held above 4",
+                                          "skid overflow", "sender paused inside a packet", "more than 2 heads in 11 cycles",
+                                          "sender rule", "stop request rule"};
+
+    task automatic check_fail(int check, string message);
+        check_failures[check]++;
+        if (check_failures[check] <= REPORT_LIMIT) fail(message);
+        else error_count++;
+    endtask
 
     for (genvar k = 0; k < BRIDGES; k++) begin : g_bridge
         localparam int UP = (k + BRIDGES - 1) % BRIDGES;
@@ -101,14 +138,14 @@ module er_ring_tb;
             .pt_in(288'd0), .pt_out(pt_out)
         );
 
-        // probes of channel 0
+        // probes
         always @(*) begin
             skid_now[k] = $countones(u_bridge.u_ch0.u_skid.occupied);
+            places_now[k] = u_bridge.u_ch0.u_skid.counted;
             request_now[k] = u_bridge.u_ch0.u_skid.request_q;
             free_now[k] = u_bridge.u_ch0.esc_free;
             hold_now[k] = u_bridge.u_rx0.hold_full;
             withhold_now[k] = u_bridge.u_arb0.withhold;
-            trickle_now[k] = u_bridge.u_ch0.u_skid.trickle_count;
             nine_now[k] = u_bridge.u_rx0.present_nine;
         end
 
@@ -117,6 +154,121 @@ module er_ring_tb;
             wait (clocks_ready);
             #(core_phase_ns[k]);
             forever #(core_half_ns[k]) core_clk[k] = ~core_clk[k];
+        end
+
+        // Receive path checks, sampled mid-cycle. The skid counts a captured head at the
+        // next rx_clk edge and sees a returned place 3 or 4 cycles after the top took the
+        // tail, so its count may lag ours on a return but never on a head.
+        initial held[k] = 0;
+
+        always @(negedge u_bridge.u_ch0.rx_clock) begin
+            if (u_bridge.u_ch0.receive_rx_reset_n) begin
+                if (places_now[k] < held[k])
+                    check_fail(COUNT_BELOW_HELD, $sformatf("bridge %0d: the skid counts %0d places with %0d packets in the receive path", k, places_now[k], held[k]));
+                if (places_now[k] > PLACES)
+                    check_fail(COUNT_ABOVE_PLACES, $sformatf("bridge %0d: the skid counts %0d places", k, places_now[k]));
+                if (u_bridge.u_ch0.captured_valid && u_bridge.u_ch0.captured_flit[64]) begin
+                    held[k]++;
+                    if (held[k] > PLACES)
+                        check_fail(HELD_ABOVE_PLACES, $sformatf("bridge %0d: %0d packets in the receive path", k, held[k]));
+                end
+                if (u_bridge.u_ch0.u_skid.push && !u_bridge.u_ch0.u_skid.pop && skid_now[k] == SKID_DEPTH)
+                    check_fail(SKID_OVERFLOW, $sformatf("bridge %0d: flit written into a full skid", k));
+            end
+        end
+
+        always @(negedge core_clk[k]) begin
+            if (u_bridge.u_rx0.take && u_bridge.u_rx0.present_last && !u_bridge.u_rx0.completing)
+                held[k]--;
+        end
+
+        // Sender checks on the seam flops, sampled mid-cycle. Inside a packet every flit
+        // the escape stage offers must go out at the next edge, and no 11 transmit cycles
+        // may carry more than 2 heads.
+        bit          in_packet = 1'b0;
+        bit          offered = 1'b0;
+        bit [WINDOW-1:0] recent_heads = '0;
+
+        always @(negedge u_bridge.u_ch0.tx_clock) begin
+            if (u_bridge.u_ch0.tx_reset_n) begin
+                if (offered && !link_valid[k])
+                    check_fail(PAUSE_IN_PACKET, $sformatf("bridge %0d: the sender paused inside a packet", k));
+                recent_heads = {recent_heads[WINDOW-2:0], link_valid[k] & link_head[k]};
+                if ($countones(recent_heads) > 2)
+                    check_fail(HEADS_IN_WINDOW, $sformatf("bridge %0d: %0d heads sent within %0d transmit cycles", k, $countones(recent_heads), WINDOW));
+                if (link_valid[k] && link_head[k]) in_packet = !link_tail[k];
+                else if (link_valid[k] && link_tail[k]) in_packet = 1'b0;
+                offered = in_packet && u_bridge.u_ch0.escape_ready;
+            end
+        end
+
+        // Rule 3 replayed beside the RTL. We sample mid-cycle, so a head seen on the seam
+        // flops was decided on the synchronized stop that we sampled one cycle earlier.
+        bit          sender_live = 1'b0;
+        bit          stop_seen = 1'b1;
+        int          low_cycles = 0;
+        int          last_head_age = WINDOW;
+        int          previous_head_age = WINDOW;
+
+        always @(negedge u_bridge.u_ch0.tx_clock) begin
+            int  low_now;
+            bit  head_ok;
+            bit  launched;
+            if (sender_live) begin
+                low_now = stop_seen ? 0 : (low_cycles < 6 ? low_cycles + 1 : 6);
+                head_ok = !stop_seen && (last_head_age == WINDOW || (previous_head_age == WINDOW && low_now == 6));
+                launched = link_valid[k] && link_head[k];
+                if (launched && !head_ok)
+                    check_fail(SENDER_RULE, $sformatf("bridge %0d: head sent against the sender rule (stop %0d, low %0d, heads %0d and %0d cycles ago)",
+                                   k, stop_seen, low_now, last_head_age, previous_head_age));
+                low_cycles = low_now;
+                if (launched) begin
+                    previous_head_age = last_head_age < WINDOW ? last_head_age + 1 : WINDOW;
+                    last_head_age = 0;
+                end else begin
+                    last_head_age = last_head_age < WINDOW ? last_head_age + 1 : WINDOW;
+                    previous_head_age = previous_head_age < WINDOW ? previous_head_age + 1 : WINDOW;
+                end
+            end else begin
+                low_cycles = 0;
+                last_head_age = WINDOW;
+                previous_head_age = WINDOW;
+            end
+            stop_seen = u_bridge.u_ch0.u_tx.far_stop_sync;
+            sender_live = u_bridge.u_ch0.tx_reset_n;
+        end
+
+        // stop request from the place count
+        bit          receiver_live = 1'b0;
+        bit          request_was = 1'b1;
+        int          high_count = 0;
+        bit          pulse_running = 1'b0;
+
+        always @(negedge u_bridge.u_ch0.rx_clock) begin
+            bit expected;
+            if (receiver_live) begin
+                if (places_now[k] <= PLACES - 2) begin
+                    expected = 1'b0;
+                    high_count = 0;
+                    pulse_running = 1'b0;
+                end else if (places_now[k] == PLACES - 1 && (pulse_running || (request_was && high_count == HIGH_CYCLES))) begin
+                    expected = 1'b0;
+                    high_count = 0;
+                    pulse_running = !pulse_running;
+                end else begin
+                    expected = 1'b1;
+                    pulse_running = 1'b0;
+                    high_count = !request_was ? 1 : (high_count < HIGH_CYCLES ? high_count + 1 : HIGH_CYCLES);
+                end
+                if (request_now[k] !== expected)
+                    check_fail(REQUEST_RULE, $sformatf("bridge %0d: stop request %0d with %0d places counted, expected %0d", k, request_now[k], places_now[k], expected));
+                request_was = request_now[k];
+            end else begin
+                request_was = 1'b1;
+                high_count = 0;
+                pulse_running = 1'b0;
+            end
+            receiver_live = u_bridge.u_ch0.receive_rx_reset_n;
         end
     end
 
@@ -130,8 +282,8 @@ module er_ring_tb;
     bit          delivered [PACKET_LIMIT];
     int          injected = 0;
     int          delivered_count = 0;
-    int          error_count = 0;
     real         last_move_ns = 0.0;
+    real         last_delivery_ns = 0.0;
 
     function automatic logic [65:0] packet_flit(int number, int index);
         logic [63:0] data;
@@ -144,11 +296,6 @@ module er_ring_tb;
         end
         return {index == length_of[number] - 1, index == 0, data};
     endfunction
-
-    task automatic fail(string message);
-        $display("RING SIM FAIL at %0.1f ns: %s", $realtime, message);
-        error_count++;
-    endtask
 
     // mesh sources, one flit per cycle while ready
     for (genvar k = 0; k < BRIDGES; k++) begin : g_source
@@ -213,6 +360,7 @@ module er_ring_tb;
                     if (index == length_of[current]) begin
                         delivered[current] = 1'b1;
                         delivered_count++;
+                        last_delivery_ns = $realtime;
                         current = -1;
                     end
                 end
@@ -241,28 +389,35 @@ module er_ring_tb;
                 #(trace_ns);
                 $write("%8.0f ns delivered %3d", $realtime, delivered_count);
                 for (int k = 0; k < BRIDGES; k++)
-                    $write(" | b%0d free %0d skid %2d req %0d tr %0d held %0d/%0d wd %0d link %0d", k, free_now[k], skid_now[k], request_now[k], trickle_now[k], hold_now[k], nine_now[k] ? 9 : 1,
-                           withhold_now[k], link_flits[k]);
+                    $write(" | b%0d free %0d places %0d/%0d req %0d skid %2d held %0d/%0d wd %0d link %0d", k, free_now[k], places_now[k], held[k],
+                           request_now[k], skid_now[k], hold_now[k], nine_now[k] ? 9 : 1, withhold_now[k], link_flits[k]);
                 $write("\n");
             end
         end
     end
 
-    // the case: every skid at its stop level with the request high, one place or none left
+    // The case: every stop request high, every receive path counting 3 or 4 places, and one
+    // free place or none left in the escape stages.
     int  case_hits = 0;
+    int  full_hits = 0;
     real case_first_ns = -1.0;
     int  skid_max [BRIDGES];
+    int  places_max [BRIDGES];
     int  free_min = 99;
 
-    always @(posedge core_clk[0]) begin
+    always @(negedge core_clk[0]) begin
         bit all_stopped;
+        bit all_full;
         int free;
         if (core_rst_n) begin
             all_stopped = 1'b1;
+            all_full = 1'b1;
             free = 0;
             for (int k = 0; k < BRIDGES; k++) begin
                 if (skid_now[k] > skid_max[k]) skid_max[k] = skid_now[k];
-                if (skid_now[k] < STOP_LEVEL || !request_now[k]) all_stopped = 1'b0;
+                if (places_now[k] > places_max[k]) places_max[k] = places_now[k];
+                if (places_now[k] < PLACES - 1 || !request_now[k]) all_stopped = 1'b0;
+                if (places_now[k] < PLACES) all_full = 1'b0;
                 free += free_now[k];
             end
             if (all_stopped && free < free_min) free_min = free;
@@ -272,6 +427,7 @@ module er_ring_tb;
                     show_state("case first reached");
                 end
                 case_hits++;
+                if (all_full) full_hits++;
             end
         end
     end
@@ -279,9 +435,9 @@ module er_ring_tb;
     task automatic show_state(string what);
         $display("%0.1f ns %s", $realtime, what);
         for (int k = 0; k < BRIDGES; k++)
-            $display("  bridge %0d: esc_free %0d skid %0d stop request %0d so0_stop %0d head held %0d of %0d flits",
-                     k, free_now[k], skid_now[k], request_now[k], link_stop[(k + BRIDGES - 1) % BRIDGES], hold_now[k],
-                     nine_now[k] ? 9 : 1);
+            $display("  bridge %0d: esc_free %0d places %0d (packets %0d) stop request %0d so0_stop %0d skid %0d head held %0d of %0d flits",
+                     k, free_now[k], places_now[k], held[k], request_now[k], link_stop[(k + BRIDGES - 1) % BRIDGES], skid_now[k],
+                     hold_now[k], nine_now[k] ? 9 : 1);
         $display("  packets injected %0d delivered %0d", injected, delivered_count);
     endtask
 
@@ -314,6 +470,7 @@ module er_ring_tb;
         int number;
         real start_ns;
         real phase_ns;
+        real half_period_ns;
 
         void'($value$plusargs("hops=%d", hops));
         void'($value$plusargs("seed=%d", seed));
@@ -331,9 +488,11 @@ module er_ring_tb;
             link_gate[k] = 1'b1;
             ring_in[k] = 8'h00;
             skid_max[k] = 0;
+            places_max[k] = 0;
         end
         if ($value$plusargs("phase=%f", phase_ns)) core_phase_ns[1] = phase_ns;
         if ($test$plusargs("drift")) core_half_ns[1] = 0.501;
+        if ($value$plusargs("half_period=%f", half_period_ns)) core_half_ns[1] = half_period_ns;
         clocks_ready = 1'b1;
 
         // reset
@@ -368,10 +527,12 @@ module er_ring_tb;
         while (delivered_count < packet_count && $realtime - start_ns < drain_bound_ns && $realtime - last_move_ns < stall_bound_ns)
             @(posedge core_clk[0]);
 
-        $display("packets %0d injected %0d delivered %0d in %0.0f ns after the last link opened", packet_count, injected, delivered_count, $realtime - start_ns);
-        $display("the case (every skid at %0d or more with stop high, at most one free place) held in %0d cycles, first at %0.1f ns; fewest free places with every link stopped %0d",
-                 STOP_LEVEL, case_hits, case_first_ns, free_min);
-        for (int k = 0; k < BRIDGES; k++) $display("largest skid occupancy at bridge %0d: %0d", k, skid_max[k]);
+        $display("packets %0d injected %0d delivered %0d, the last %0.0f ns after the last link opened", packet_count, injected, delivered_count,
+                 last_delivery_ns - start_ns);
+        $display("the case (every stop request high, every receive path at %0d or %0d places, at most one free place) held in %0d cycles, first at %0.1f ns, with every receive path at %0d in %0d; fewest free places with every link stopped %0d",
+                 PLACES - 1, PLACES, case_hits, case_first_ns, PLACES, full_hits, free_min);
+        for (int k = 0; k < BRIDGES; k++)
+            $display("bridge %0d: most places counted %0d, largest skid occupancy %0d, flits over link %0d: %0d", k, places_max[k], skid_max[k], k, link_flits[k]);
         if (delivered_count < packet_count && $realtime - last_move_ns >= stall_bound_ns) begin
             show_state("ring stalled");
             fail($sformatf("%0d of %0d packets delivered; nothing moved on the ring for %0.0f ns", delivered_count, packet_count, $realtime - last_move_ns));
@@ -379,7 +540,9 @@ module er_ring_tb;
             show_state("ring not drained");
             fail($sformatf("%0d of %0d packets delivered within %0.0f ns", delivered_count, packet_count, drain_bound_ns));
         end
-        if (case_hits == 0) fail("the ring never reached the case");
+        if (case_hits == 0 && !$test$plusargs("no_case")) fail("the ring never reached the case");
+        for (int c = 0; c < CHECKS; c++)
+            if (check_failures[c] > 0) $display("check failed %0d times: %s", check_failures[c], check_name[c]);
         if (error_count == 0) $display("RING SIM PASS");
         $finish;
     end

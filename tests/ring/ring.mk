@@ -2,41 +2,81 @@
 
 RING_SIM_OUT := build/s1/ring
 
-.PHONY: ring-sim ring-sim-bad ring-sim-lock
+.PHONY: ring-sim ring-sim-drift ring-sim-bad ring-sim-lock
 
-# nine-flit packets with both bridges at full rate, then both at half rate; each
-# run must reach the full-ring case and then deliver every packet
+# one run that must reach the case and then deliver every packet: name, plusargs
+define ring_pass_run
+	echo "$(1):"
+	RING_SIM_OUT=$(RING_SIM_OUT)/$(1) bash tests/ring/ring_sim.sh $(2) > $(RING_SIM_OUT)/$(1).log 2>&1 || { tail -n 12 $(RING_SIM_OUT)/$(1).log; exit 1; }
+	grep -h "^the case\|^packets" $(RING_SIM_OUT)/$(1).log
+endef
+
+# Nine-flit packets with both bridges at full rate, then both at half rate, each
+# filled with the links gated; then the runs that lock under the old stop rule
+# and one-flit packets only, with the links open from reset.
 ring-sim:
 	mkdir -p $(RING_SIM_OUT)
-	RING_SIM_OUT=$(RING_SIM_OUT)/full bash tests/ring/ring_sim.sh +hops=6 > $(RING_SIM_OUT)/full.log 2>&1 || { tail -n 12 $(RING_SIM_OUT)/full.log; exit 1; }
-	grep -h "^the case\|^packets" $(RING_SIM_OUT)/full.log
-	RING_SIM_OUT=$(RING_SIM_OUT)/half bash tests/ring/ring_sim.sh +hops=6 +half=3 > $(RING_SIM_OUT)/half.log 2>&1 || { tail -n 12 $(RING_SIM_OUT)/half.log; exit 1; }
-	grep -h "^the case\|^packets" $(RING_SIM_OUT)/half.log
+	$(call ring_pass_run,full,+hops=6)
+	$(call ring_pass_run,half,+hops=6 +half=3)
+	$(call ring_pass_run,mixed_rate,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87)
+	$(call ring_pass_run,mixed_length,+hops=6 +fill=0 +open=0 +short=50)
+	$(call ring_pass_run,one_flit,+hops=6 +fill=0 +open=0 +short=100)
 
-# The drain check must catch the lock when four more flops in the stop path give
-# the full-rate ring the round trip of the half/full case.
-ring-sim-bad:
-	rm -rf $(RING_SIM_OUT)/bad && mkdir -p $(RING_SIM_OUT)/bad
-	cp -r rtl $(RING_SIM_OUT)/bad/rtl
-	patch -s -d $(RING_SIM_OUT)/bad -p1 < tests/cases/ring_stop_path_long.patch
-	if RING_SIM_OUT=$(RING_SIM_OUT)/bad/out RING_SIM_RTL=$(RING_SIM_OUT)/bad/rtl bash tests/ring/ring_sim.sh +hops=6 > $(RING_SIM_OUT)/bad/log 2>&1; then \
-	    echo "ring simulation passed a design with a long stop path"; exit 1; \
-	else \
-	    grep "RING SIM FAIL.*nothing moved" $(RING_SIM_OUT)/bad/log; \
+# Bridge 1's clock 0.2% slow, one- and nine-flit packets, links open from
+# reset. Each crossing of the stop pulse can widen it by a cycle when the clocks
+# differ. With a steady low of 3 cycles the far sender took such a pulse for a
+# steady low at these seeds, a receive path held 5 packets and the ring stopped
+# (ring-sim-bad keeps that case).
+ring-sim-drift:
+	mkdir -p $(RING_SIM_OUT)
+	$(call ring_pass_run,drift_5,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=5)
+	$(call ring_pass_run,drift_7,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=7)
+
+# one broken design that must fail: name, patch, plusargs, what the log must
+# show, and optionally a second thing it must show
+define ring_bad_run
+	rm -rf $(RING_SIM_OUT)/bad_$(1) && mkdir -p $(RING_SIM_OUT)/bad_$(1)
+	cp -r rtl $(RING_SIM_OUT)/bad_$(1)/rtl
+	patch -s -d $(RING_SIM_OUT)/bad_$(1) -p1 < tests/cases/$(2)
+	echo "$(1), $(2):"
+	if RING_SIM_OUT=$(RING_SIM_OUT)/bad_$(1)/out RING_SIM_RTL=$(RING_SIM_OUT)/bad_$(1)/rtl bash tests/ring/ring_sim.sh $(3) > $(RING_SIM_OUT)/bad_$(1)/log 2>&1; then \
+	    echo "ring simulation passed a design with $(2)"; exit 1; \
 	fi
+	grep -m 1 "RING SIM FAIL.*$(4)" $(RING_SIM_OUT)/bad_$(1)/log
+	$(if $(5),grep -m 1 "RING SIM FAIL.*$(5)" $(RING_SIM_OUT)/bad_$(1)/log)
+endef
+
+# Each broken rule must be caught by the ring itself. A pulse at 4 places lets a
+# fifth packet in and the ring stops; a pulse of one cycle is lost at the
+# half-rate bridge and the ring locks; a window of 8 sends three heads in 11
+# cycles on one-flit streams, although the ring drains; four more flops in the
+# stop path outrun the window and lock the mixed-rate ring with 5 packets in a
+# receive path; a steady low of 3 cycles takes a widened pulse for a steady low
+# when the clocks drift, and a fifth packet stops the ring.
+ring-sim-bad:
+	mkdir -p $(RING_SIM_OUT)
+	$(call ring_bad_run,pulse_at_four,ring_pulse_at_four_places.patch,+hops=6,counts 5 places,nothing moved)
+	$(call ring_bad_run,pulse_one_cycle,ring_pulse_one_cycle.patch,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87,nothing moved)
+	$(call ring_bad_run,window_short,ring_sender_window_short.patch,+hops=6 +fill=0 +open=0 +short=100,3 heads sent within 11)
+	$(call ring_bad_run,stop_path_long,ring_stop_path_long.patch,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87,5 packets in the receive path,nothing moved)
+	$(call ring_bad_run,steady_low_short,ring_steady_low_short.patch,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=5,5 packets in the receive path,nothing moved)
 
 # one run that must end in the stall: name, plusargs
 define ring_lock_run
-	if RING_SIM_OUT=$(RING_SIM_OUT)/$(1) bash tests/ring/ring_sim.sh $(2) > $(RING_SIM_OUT)/$(1).log 2>&1; then \
-	    echo "ring run $(1) drained"; exit 1; \
+	echo "$(1), old stop rule:"
+	if RING_SIM_OUT=$(RING_SIM_OUT)/old/$(1) RING_SIM_RTL=$(RING_SIM_OUT)/old/rtl bash tests/ring/ring_sim.sh $(2) > $(RING_SIM_OUT)/old/$(1).log 2>&1; then \
+	    echo "ring run $(1) drained under the old stop rule"; exit 1; \
 	fi
-	grep -A3 "ring stalled" $(RING_SIM_OUT)/$(1).log
-	grep "RING SIM FAIL.*nothing moved" $(RING_SIM_OUT)/$(1).log
+	grep -A3 "ring stalled" $(RING_SIM_OUT)/old/$(1).log
+	grep "RING SIM FAIL.*nothing moved" $(RING_SIM_OUT)/old/$(1).log
 endef
 
-# The current design locks with one bridge at half rate, and at full rate with
-# one- and nine-flit packets mixed, both with the links open from reset.
+# The skid stop level with the trickle, and a sender that stops inside a packet,
+# lock the ring with one bridge at half rate, and at full rate with one- and
+# nine-flit packets mixed, both with the links open from reset.
 ring-sim-lock:
-	mkdir -p $(RING_SIM_OUT)
+	rm -rf $(RING_SIM_OUT)/old && mkdir -p $(RING_SIM_OUT)/old
+	cp -r rtl $(RING_SIM_OUT)/old/rtl
+	patch -s -d $(RING_SIM_OUT)/old -p1 < tests/cases/ring_old_stop_rule.patch
 	$(call ring_lock_run,mixed_rate,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87)
 	$(call ring_lock_run,mixed_length,+hops=6 +fill=0 +open=0 +short=50)

@@ -13,7 +13,8 @@ for library in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RV
     python3 scripts/strip_specify.py "$cells/asap7sc7p5t_$library.v" > "$out/$library.v"
 done
 
-iverilog -g2012 -o "$out/ring_sim.vvp" \
+# RING_SIM_BRIDGES sets the number of bridges on the ring, 2 unless given
+iverilog -g2012 -o "$out/ring_sim.vvp" -Per_ring_tb.BRIDGES="${RING_SIM_BRIDGES:-2}" \
     "$out"/SEQ_RVT_TT_220101.v "$out"/SIMPLE_RVT_TT_201020.v \
     "$out"/AO_RVT_TT_201020.v "$out"/INVBUF_RVT_TT_201020.v \
     model/fakeregfile_128x64.v \
