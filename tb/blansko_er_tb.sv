@@ -386,6 +386,7 @@ module blansko_er_tb;
         core_in_reset = 1'b1;
         core_rst_n = 1'b0;
         core_reset_fall_ns = $realtime;
+        for (int n = 0; n < 4; n++) excuse_stop(n, width_ns + 80.0);
         $display("core_rst_n low at %0.3f ns for %0.0f ns, rates %0d %0d %0d %0d", $realtime, width_ns,
                  rate_register[0], rate_register[1], rate_register[2], rate_register[3]);
         for (int p = 0; p < 4; p++) begin
@@ -426,6 +427,7 @@ module blansko_er_tb;
         rx_in_reset[channel] = 1'b1;
         rx_rst_n[channel] = 1'b0;
         rx_reset_fall_ns[channel] = $realtime;
+        excuse_stop(channel, width_ns + 40.0);
         #24.0;
         rx_reset_settled[channel] = 1'b1;
         #(width_ns - 24.0);
@@ -449,6 +451,7 @@ module blansko_er_tb;
             rx_rst_n[n] = 1'b1;
             rx_in_reset[n] = 1'b0;
         end
+        for (int n = 0; n < 4; n++) excuse_stop(n, 60.0);
         #30.0;
         clock_checks_on = 1'b1;
         u_ring.listening = 1'b1;
@@ -633,15 +636,17 @@ module blansko_er_tb;
             mesh_ready_percent[n] = 90;
         end
 
-        // full rate
+        // full rate, with so1's pads waiting behind a far stop held across the first reset
         feed_all(1'b1);
         for (int k = 0; k < 2; k++) begin
             repeat (250 + $urandom_range(60)) @(negedge core_clk);
+            if (k == 0) far_stop_mode[1] = 2;
             core_reset_pulse(30.0 + $urandom_range(30));
             fork
                 first_cycle_accesses(1);
                 reg_check(0, 'h21);
             join
+            far_stop_mode[1] = 0;
         end
         repeat (200) @(negedge core_clk);
 
@@ -679,8 +684,9 @@ module blansko_er_tb;
     endtask
 
     task automatic run_reset_rx();
-        real widths [4];
-        int  finished;
+        real         widths [4];
+        int          finished;
+        flit_queue_t held [4];
         reg_write(0, route_address(2, XP), 3);
         reg_write(0, route_address(5, XP), 1);
         reg_write(0, route_address(6, XP), 2);
@@ -698,15 +704,15 @@ module blansko_er_tb;
         feed_on[6] = 1'b1;
         feed_on[7] = 1'b1;
 
-        // packets, the last cut after four flits
+        // Packets, the last stalled on the far side after four flits. The far transmitter
+        // sends its other five only after our receive reset, as it never drops a packet.
         send_packets(0, 3, 9, 0, 0, 0);
         send_packets(1, 3, 9, 0, 0, 1);
         send_packets(2, 3, 9, 2, 0, 0);
         send_packets(3, 3, 9, 3, 0, 0);
         for (int n = 0; n < 4; n++) begin
-            flit_queue_t packet;
-            packet = make_packet(n, 9, (n >= 2) ? 1 : 0, 0, n);
-            for (int k = 0; k < 4; k++) far_queue[n].push_back(packet[k]);
+            held[n] = make_packet(n, 9, (n >= 2) ? 1 : 0, 0, n);
+            for (int k = 0; k < 4; k++) far_queue[n].push_back(held[n][k]);
         end
         repeat (120) @(negedge core_clk);
 
@@ -723,6 +729,7 @@ module blansko_er_tb;
                 begin
                     #(channel * 7.3 + $urandom_range(999) / 1000.0);
                     rx_reset_pulse(channel, widths[channel]);
+                    for (int k = 4; k < 9; k++) far_queue[channel].push_back(held[channel][k]);
                     send_packets(channel, 3, 0, (channel >= 2) ? 1 : 0, 0, channel);
                     finished++;
                 end
@@ -870,41 +877,72 @@ module blansko_er_tb;
         check_quiet();
     endtask
 
-    task automatic watch_trickle(int cycles);
-        int high_run [4];
-        int longest [4];
-        int falls [4];
+    // With 3 places counted our stop drops for 2 rx_clk cycles after 11 high. At the pins,
+    // on a transmit clock within half a percent of rx_clk, that is 1 to 3 cycles low
+    // between 10 to 12 high.
+    task automatic watch_pulses(int cycles);
+        int    high_run [4];
+        int    low_run [4];
+        int    drops [4];
+        bit    wrong [4];
+        string runs [4];
         for (int n = 0; n < 4; n++) begin
             high_run[n] = 0;
-            longest[n] = 0;
-            falls[n] = 0;
+            low_run[n] = 0;
+            drops[n] = 0;
+            wrong[n] = 1'b0;
+            runs[n] = "";
         end
         repeat (cycles) begin
             @(negedge core_clk);
             for (int n = 0; n < 4; n++) begin
                 if (so_stop[n]) begin
+                    if (low_run[n] > 0) begin
+                        runs[n] = {runs[n], $sformatf(" -%0d", low_run[n])};
+                        if (low_run[n] > 3) wrong[n] = 1'b1;
+                        low_run[n] = 0;
+                    end
                     high_run[n]++;
-                    if (high_run[n] > longest[n]) longest[n] = high_run[n];
                 end else begin
-                    if (high_run[n] > 0) falls[n]++;
-                    high_run[n] = 0;
+                    if (high_run[n] > 0) begin
+                        runs[n] = {runs[n], $sformatf(" +%0d", high_run[n])};
+                        if (drops[n] > 0 && (high_run[n] < 10 || high_run[n] > 12)) wrong[n] = 1'b1;
+                        drops[n]++;
+                        high_run[n] = 0;
+                    end
+                    low_run[n]++;
                 end
             end
         end
+        for (int n = 0; n < 4; n++) $display("so%0d_stop with 3 places counted:%s", n, runs[n]);
         for (int n = 0; n < 4; n++)
-            if (falls[n] < 4 || longest[n] > 30)
-                bench_fail($sformatf("so%0d_stop: %0d trickle drops in %0d cycles, longest high %0d cycles, with at least 18 skid entries free",
-                                     n, falls[n], cycles, longest[n]));
+            if (wrong[n] || drops[n] < cycles / 14 - 1)
+                bench_fail($sformatf("so%0d_stop with 3 places counted: %0d drops in %0d cycles, runs%s", n, drops[n], cycles, runs[n]));
+    endtask
+
+    task automatic watch_full(int cycles, longint heads [4]);
+        bit dropped [4];
+        for (int n = 0; n < 4; n++) dropped[n] = 1'b0;
+        repeat (cycles) begin
+            @(negedge core_clk);
+            for (int n = 0; n < 4; n++) if (!so_stop[n]) dropped[n] = 1'b1;
+        end
+        for (int n = 0; n < 4; n++)
+            if (dropped[n] || far_heads[n] != heads[n] + 1)
+                bench_fail($sformatf("so%0d_stop %0s with the mesh outputs held, after %0d heads from the far side, expected 1", n,
+                                     dropped[n] ? "dropped" : "held high", far_heads[n] - heads[n]));
     endtask
 
     task automatic run_stop_switch();
-        int offset;
-        int finished;
-        bit all_stopped;
+        int     offset;
+        int     finished;
+        bit     all_stopped;
+        longint heads [4];
         finished = 0;
 
-        // The far transmitters fall silent at our stop and send only every third rx_clk
-        // cycle before it, so at most 10 flits stay in each skid and it has to trickle.
+        // The far transmitters start no packet once they have seen our stop, and send only
+        // every third rx_clk cycle, so with the mesh outputs held each receive path keeps
+        // 3 places counted and has to pulse.
         for (int n = 0; n < 4; n++) begin
             feed_profile(n, 9, n);
             feed_option(n, 0, 0);
@@ -916,14 +954,21 @@ module blansko_er_tb;
         all_stopped = 1'b0;
         for (int w = 0; w < 1500 && !all_stopped; w++) begin
             @(negedge core_clk);
-            all_stopped = so_stop[0] && so_stop[1] && so_stop[2] && so_stop[3];
+            all_stopped = 1'b1;
+            for (int n = 0; n < 4; n++) if (!far_muted_now[n]) all_stopped = 1'b0;
         end
         if (!all_stopped) bench_fail("so_stop did not rise with the mesh outputs held");
-        watch_trickle(200);
+        repeat (60) @(negedge core_clk);
+        watch_pulses(200);
+
+        // the next drop lets exactly one head through, then the path is full
         for (int n = 0; n < 4; n++) begin
+            heads[n] = far_heads[n];
             far_mute_on_stop[n] = 1'b0;
-            far_spacing[n] = 1;
         end
+        repeat (60) @(negedge core_clk);
+        watch_full(150, heads);
+        for (int n = 0; n < 4; n++) far_spacing[n] = 1;
 
         // half rate with full skids
         for (int n = 0; n < 4; n++) set_rate(n, 1);
@@ -1156,13 +1201,14 @@ module blansko_er_tb;
         push_mesh(3, make_packet(7, 9, 1, 0, 0));
         push_mesh(3, tailless_singles(7, 5, 1, 0));
 
-        // a different count on every input
+        // A different count on every input. Our capture drops the headless flits outside a
+        // packet, so the seam inputs count none.
         drain(3000);
         check_quiet();
-        expect_counters(0, 255, 2);
-        expect_counters(1, 2, 3);
-        expect_counters(2, 9, 4);
-        expect_counters(3, 11, 5);
+        expect_counters(0, 0, 2);
+        expect_counters(1, 0, 3);
+        expect_counters(2, 0, 4);
+        expect_counters(3, 0, 5);
         expect_counters(4, 3, 1);
         expect_counters(5, 8, 6);
         expect_counters(6, 4, 255);
@@ -1181,10 +1227,10 @@ module blansko_er_tb;
         push_mesh(0, tailless_singles(4, 2, 0, 1));
         push_mesh(3, tailless_singles(7, 3, 1, 0));
         drain(3000);
-        expect_counters(0, 255, 255);
-        expect_counters(1, 2, 255);
-        expect_counters(2, 9, 7);
-        expect_counters(3, 11, 9);
+        expect_counters(0, 0, 255);
+        expect_counters(1, 0, 255);
+        expect_counters(2, 0, 7);
+        expect_counters(3, 0, 9);
         expect_counters(4, 3, 3);
         expect_counters(5, 8, 255);
         expect_counters(6, 4, 255);
@@ -1417,6 +1463,7 @@ module blansko_er_tb;
         core_in_reset = 1'b0;
         scoreboard.core_reset_release();
         scan_running = 1'b0;
+        for (int n = 0; n < 4; n++) excuse_stop(n, 80.0);
         #3.0;
         for (int n = 0; n < 4; n++) begin
             rx_rst_n[n] = 1'b1;
@@ -1559,6 +1606,9 @@ module blansko_er_tb;
                  scoreboard.packets_delivered, scoreboard.packets_lost, scoreboard.completed[0], scoreboard.completed[1], scoreboard.completed[2], scoreboard.completed[3],
                  pads_checked, tx_pauses);
         $display("flits after a stop: far transmitter %0d, ours %0d", far_after_stop_max, tx_stop_flits_max);
+        $display("our heads checked against the sender rule %0d, longest tail wait %0d tx_clk cycles, our stop checked against the places %0d times",
+                 tx_heads_checked, tx_tail_wait_max, places_checks);
+        $display("short drops of our stop after 10 cycles high, seen on the far side %0d, with a second head %0d", far_long_drops, far_double_pulse_heads);
         $display("seam outputs timed against tx_clk %0d times, receive resets followed to the seam %0d times", launch_phase_checks, rx_reset_seam_checks);
         $display("FIGURE cycles %0d", core_cycles);
         if (error_count == 0) $display("BENCH PASS");

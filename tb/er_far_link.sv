@@ -28,31 +28,84 @@ module er_far_link #(
     end
 
     // The far transmitter captures our stop on the forwarded clock and synchronizes it with
-    // two flops on its own clock, as our design does.
+    // two flops on its own clock, as our design does. It frames its queue by the length bit
+    // of each head and reads the stop only ahead of a head.
+    localparam int WINDOW = 11;
+    localparam int STEADY_LOW = 6;
+
     logic stop_capture = 1'b1;
     logic stop_first = 1'b1;
     logic stop_seen = 1'b1;
+    int   low_cycles = 0;
+    int   last_head_age = WINDOW;
+    int   previous_head_age = WINDOW;
+    int   packet_left = 0;
+    int   pads_left = 0;
     int   launched_after_stop = 0;
     bit   far_muted = 1'b0;
     int   since_launch = 0;
+    int   low_run = 0;
+    int   high_run = 0;
+    int   heads_in_run = 0;
+    int   high_before_run = 0;
 
     always @(posedge tx_clk) stop_capture <= so_stop;
 
     always @(negedge rx_clk) begin
         flit_t f;
-        stop_first <= stop_capture;
-        stop_seen <= stop_first;
+        bit    send;
+        bit    head;
+        bit    head_ok;
+        int    low_now;
+
+        // A pad at the front of the queue stands for a reset of the far transmitter: it
+        // drops the packet it was sending and starts again from its reset state.
+        if (far_queue[CHANNEL].size() > 0 && pads_left == 0 && far_queue[CHANNEL][0] == pad_flit()) begin
+            packet_left = 0;
+            pads_left = 8;
+            last_head_age = WINDOW;
+            previous_head_age = WINDOW;
+            low_cycles = 0;
+            stop_first = 1'b1;
+            stop_seen = 1'b1;
+        end
+
+        // sender rule
+        low_now = stop_seen ? 0 : ((low_cycles == STEADY_LOW) ? STEADY_LOW : low_cycles + 1);
+        head_ok = !stop_seen && (last_head_age == WINDOW || (previous_head_age == WINDOW && low_now == STEADY_LOW));
         if (so_stop && far_mute_on_stop[CHANNEL]) far_muted = 1'b1;
         if (!far_mute_on_stop[CHANNEL]) far_muted = 1'b0;
+        far_muted_now[CHANNEL] = far_muted;
         since_launch++;
-        if (!stop_seen && !far_muted && since_launch >= far_spacing[CHANNEL] && far_queue[CHANNEL].size() > 0 && $urandom_range(99) >= far_gap_percent[CHANNEL]) begin
+
+        send = 1'b0;
+        head = 1'b0;
+        if (far_queue[CHANNEL].size() > 0 && since_launch >= far_spacing[CHANNEL] && $urandom_range(99) >= far_gap_percent[CHANNEL]) begin
+            f = far_queue[CHANNEL][0];
+            if (packet_left > 0) begin
+                send = 1'b1;
+            end else if (pads_left > 0 && f == pad_flit()) begin
+                send = !stop_seen;
+            end else if (f.head) begin
+                send = head_ok && !far_muted;
+                head = 1'b1;
+            end else begin
+                send = !stop_seen && !far_muted;
+            end
+        end
+
+        if (send) begin
+            void'(far_queue[CHANNEL].pop_front());
             since_launch = 0;
-            f = far_queue[CHANNEL].pop_front();
+            if (packet_left > 0) packet_left--;
+            else if (head) packet_left = f.data[10] ? 8 : 0;
+            else if (pads_left > 0 && f == pad_flit()) pads_left--;
             si_valid <= 1'b1;
             si_head <= f.head;
             si_tail <= f.tail;
             si_data <= f.data;
             far_launched[CHANNEL]++;
+            if (head) far_heads[CHANNEL]++;
             scoreboard.input_flit(CHANNEL, f, $realtime + rx_half_ns[CHANNEL]);
             if (so_stop) begin
                 launched_after_stop++;
@@ -67,6 +120,38 @@ module er_far_link #(
             si_data <= {$urandom, $urandom};
         end
         if (!so_stop) launched_after_stop = 0;
+
+        // A 2-cycle pulse of our stop can reach the far side one transmit cycle longer when
+        // the clocks drift, and the rule then lets a second head through. We count short
+        // drops after a long stop, which at the pins look the same as a place returned.
+        if (stop_seen) begin
+            if (low_run >= 3 && low_run <= 4 && high_before_run >= 10) begin
+                far_long_drops++;
+                if (heads_in_run >= 2) far_double_pulse_heads++;
+            end
+            low_run = 0;
+            heads_in_run = 0;
+            high_run++;
+        end else begin
+            if (low_run == 0) begin
+                high_before_run = high_run;
+                high_run = 0;
+            end
+            low_run++;
+            if (send && head) heads_in_run++;
+        end
+
+        // window and stop synchronizer
+        if (send && head) begin
+            previous_head_age = (last_head_age == WINDOW) ? WINDOW : last_head_age + 1;
+            last_head_age = 0;
+        end else begin
+            if (last_head_age < WINDOW) last_head_age++;
+            if (previous_head_age < WINDOW) previous_head_age++;
+        end
+        low_cycles = low_now;
+        stop_seen = stop_first;
+        stop_first = stop_capture;
     end
 
     // far receiver stop, launched on its transmit clock
@@ -118,14 +203,10 @@ module er_far_link #(
         flit_t f;
         real   interval;
         real   expected;
-        real   period;
-        real   tr;
         interval = (rise_ns >= 0.0) ? $realtime - rise_ns : 0.0;
-        period = core_period_ns;
         if (clock_checks_on && !test_mode_on && !scan_running && rise_ns >= 0.0) begin
             if (tx_rate_settled[CHANNEL]) begin
                 expected = core_period_ns * (tx_rate_expect[CHANNEL] + 1);
-                period = expected;
                 if (interval < expected - 0.002 || interval > expected + 0.002)
                     bench_fail($sformatf("tx_clk%0d: period %0.3f ns at rate %0d", CHANNEL, interval, tx_rate_expect[CHANNEL]));
             end
@@ -154,25 +235,118 @@ module er_far_link #(
         stop_history = {stop_history[0], so_stop};
         rise_ns = $realtime;
 
+        rx_reset_check();
         if (so_valid && !scan_running) begin
             far_captured[CHANNEL]++;
-            if (si_stop || (stop_fall_ns > stop_rise_ns && launch_ns < stop_fall_ns)) begin
-                if (stop_rise_ns >= 0.0 && launch_ns > stop_rise_ns) begin
-                    tr = 2.0 * rx_half_ns[CHANNEL];
-                    stop_episode_flits++;
-                    if (stop_episode_flits > tx_stop_flits_max) tx_stop_flits_max = stop_episode_flits;
-                    if (stop_episode_flits > 4)
-                        bench_fail($sformatf("so%0d: flit %0d launched at %0.3f ns after si%0d_stop rose at %0.3f ns", CHANNEL, stop_episode_flits, launch_ns, CHANNEL, stop_rise_ns));
-                    else if (tx_rate_settled[CHANNEL] && launch_ns > stop_rise_ns + tr + 3.0 * period + 0.01)
-                        bench_fail($sformatf("so%0d: flit launched at %0.3f ns, later than one rx and three tx cycles after si%0d_stop rose at %0.3f ns", CHANNEL, launch_ns, CHANNEL, stop_rise_ns));
-                end
+            if (stop_rise_ns >= 0.0 && launch_ns > stop_rise_ns && (si_stop || (stop_fall_ns > stop_rise_ns && launch_ns < stop_fall_ns))) begin
+                stop_episode_flits++;
+                if (stop_episode_flits > tx_stop_flits_max) tx_stop_flits_max = stop_episode_flits;
             end
+        end
+        sender_check();
+        places_check();
+        if (so_valid && !scan_running) begin
             f.tail = so_tail;
             f.head = so_head;
             f.data = so_data;
             scoreboard.seam_capture(CHANNEL, f, $realtime);
         end
     end
+
+    // Our transmitter against the sender rule. We repeat our capture of si_stop and its
+    // two synchronizer flops on the same edges. Where an rx_clk edge and a transmit edge
+    // coincide, either value may be sampled, so we keep the lower one: the mirrored stop
+    // is then never above ours, and a head it forbids is a real error.
+    logic mirror_capture = 1'b1;
+    logic mirror_capture_before = 1'b1;
+    real  mirror_capture_ns = -1.0;
+    logic mirror_first = 1'b1;
+    logic mirror_seen = 1'b1;
+    int   mirror_low = 0;
+    int   mirror_last_age = WINDOW;
+    int   mirror_previous_age = WINDOW;
+    bit   mirror_head_ok = 1'b1;
+    bit   mirror_pad_ok = 1'b1;
+    real  mirror_edge_ns = -1.0;
+    int   sent_left = 0;
+    bit   reset_holds_heads = 1'b0;
+
+    always @(posedge rx_clk) begin
+        mirror_capture_before = mirror_capture;
+        mirror_capture = si_stop;
+        mirror_capture_ns = $realtime;
+        if (mirror_edge_ns == $realtime) mirror_first = mirror_first & mirror_capture;
+    end
+
+    // our launch edge
+    always @(negedge tx_clk) begin
+        logic sample;
+        int   low_now;
+        tx_edges[CHANNEL]++;
+        low_now = mirror_seen ? 0 : ((mirror_low == STEADY_LOW) ? STEADY_LOW : mirror_low + 1);
+        mirror_head_ok = !mirror_seen && (mirror_last_age == WINDOW || (mirror_previous_age == WINDOW && low_now == STEADY_LOW));
+        mirror_pad_ok = !mirror_seen;
+        mirror_low = low_now;
+        sample = mirror_capture;
+        if (mirror_capture_ns == $realtime) sample = mirror_capture & mirror_capture_before;
+        mirror_seen = mirror_first;
+        mirror_first = sample;
+        mirror_edge_ns = $realtime;
+    end
+
+    function automatic string mirror_text();
+        return $sformatf("stop seen %0d, last head %0d, previous head %0d, low %0d cycles",
+                         mirror_seen, mirror_last_age, mirror_previous_age, mirror_low);
+    endfunction
+
+    task automatic sender_check();
+        bit head;
+        bit checked;
+        head = 1'b0;
+        checked = phase_checked() && !core_in_reset;
+        if (!checked) sent_left = 0;
+        if (so_valid && checked) begin
+            if (sent_left > 0) begin
+                sent_left--;
+            end else if (so_head) begin
+                head = 1'b1;
+                sent_left = so_data[10] ? 8 : 0;
+                tx_heads_checked++;
+                if (!mirror_head_ok)
+                    bench_fail($sformatf("so%0d: head launched at %0.3f ns against the sender rule (%s at the launch edge)", CHANNEL, launch_ns, mirror_text()));
+                if (reset_holds_heads)
+                    bench_fail($sformatf("so%0d: head launched at %0.3f ns under rx_rst_n%0d", CHANNEL, launch_ns, CHANNEL));
+            end else if (!mirror_pad_ok) begin
+                bench_fail($sformatf("so%0d: flit outside a packet launched at %0.3f ns with si%0d_stop seen high", CHANNEL, launch_ns, CHANNEL));
+            end
+        end
+        if (head) begin
+            mirror_previous_age = (mirror_last_age == WINDOW) ? WINDOW : mirror_last_age + 1;
+            mirror_last_age = 0;
+        end else begin
+            if (mirror_last_age < WINDOW) mirror_last_age++;
+            if (mirror_previous_age < WINDOW) mirror_previous_age++;
+        end
+    endtask
+
+    // Our stop against an upper bound of the places counted. A place may be taken from
+    // the capture of its head, and is surely back three rx_clk cycles after the packet's
+    // tail left the chip, since the top took it before that.
+    real places_over_ns = 0.0;
+    real places_seen_ns = 0.0;
+
+    task automatic places_check();
+        real window;
+        if (scoreboard == null) return;
+        if (scoreboard.places_over(CHANNEL, places_seen_ns, $realtime, 6.0 * rx_half_ns[CHANNEL] + 0.5)) places_over_ns = $realtime;
+        places_seen_ns = $realtime;
+        window = 2.0 * rx_half_ns[CHANNEL] + 3.0 * core_period_ns * (tx_rate_expect[CHANNEL] + 1) + 1.0;
+        if (phase_checked() && !core_in_reset && !rx_in_reset[CHANNEL] && tx_rate_settled[CHANNEL]
+            && $realtime > stop_excused_ns[CHANNEL] && $realtime - places_over_ns > window) begin
+            places_checks++;
+            if (so_stop) bench_fail($sformatf("so%0d_stop high with at most 2 packets counted in the receive path", CHANNEL));
+        end
+    endtask
 
     // launch phase
     // In zero-delay simulation a launch and the clock edge behind it share one
@@ -211,7 +385,7 @@ module er_far_link #(
     // The reset takes two rx_clk edges through its synchronizer and sets the
     // stop request and the captured si_stop at the third. Both cross in two
     // tx_clk cycles, so from the third edge of the transmit domain so_stop is
-    // high and nothing is launched.
+    // high and no head is launched; the rest of a packet still goes out.
     real rx_reset_seen_ns = -1.0;
     real rx_reset_third_ns = -1.0;
     int  rx_reset_rx_edges = 3;
@@ -237,15 +411,17 @@ module er_far_link #(
             rx_reset_tx_edges++;
     end
 
-    always @(posedge tx_clk) begin
+    task automatic rx_reset_check();
         if (rx_reset_tx_edges == 3) begin
             if (phase_checked() && rx_in_reset[CHANNEL]) begin
                 rx_reset_seam_checks++;
-                if (!so_stop || so_valid)
-                    bench_fail($sformatf("so%0d_stop %0d so%0d_valid %0d three tx_clk%0d cycles after rx_rst_n%0d reached the receive path", CHANNEL, so_stop, CHANNEL, so_valid, CHANNEL, CHANNEL));
+                reset_holds_heads = 1'b1;
+                if (!so_stop)
+                    bench_fail($sformatf("so%0d_stop low three tx_clk%0d cycles after rx_rst_n%0d reached the receive path", CHANNEL, CHANNEL, CHANNEL));
             end
             rx_reset_tx_edges = -1;
         end
-    end
+        if (!rx_in_reset[CHANNEL]) reset_holds_heads = 1'b0;
+    endtask
 
 endmodule

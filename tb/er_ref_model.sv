@@ -10,10 +10,14 @@ package er_ref_model;
         bit    lossable;
         bit    zero_fill;
         real   head_capture_ns;
+        real   returned_ns = -1.0;
+        longint tail_entry_edge;
+        longint head_out_edge;
         flit_t flits[$];
     endclass
 
     class er_scoreboard;
+        localparam int TAIL_SLACK = 16;
         // shadow configuration
         bit [2:0] route [8][4];
         bit [1:0] input_class [8];
@@ -30,6 +34,9 @@ package er_ref_model;
 
         // expected packets per (input, output)
         er_packet pending [64][$];
+
+        // places of each receive path, in order of capture
+        er_packet counted [4][$];
 
         // output checkers
         er_packet current [8];
@@ -149,8 +156,9 @@ package er_ref_model;
                 drop_to_head[source] = 1'b0;
             end
             if (framing[source] == null) begin
+                // the seam capture drops these itself
                 if (!f.head) begin
-                    headless[source] = saturate(headless[source] + 1);
+                    if (source >= 4) headless[source] = saturate(headless[source] + 1);
                     return;
                 end
                 p = new;
@@ -160,6 +168,8 @@ package er_ref_model;
                 p.lossable = lossy_window[source];
                 p.zero_fill = lossy_window[source];
                 p.head_capture_ns = capture_ns;
+                p.tail_entry_edge = (p.target < 4) ? tx_edges[p.target] : 0;
+                if (source < 4) counted[source].push_back(p);
                 if (f.tail != (p.length == 1)) marker[source] = saturate(marker[source] + 1);
                 out.tail = (p.length == 1);
                 out.head = 1'b1;
@@ -179,6 +189,7 @@ package er_ref_model;
                 out.head = 1'b0;
                 out.data = f.data;
                 p.flits.push_back(out);
+                if (p.target < 4) p.tail_entry_edge = tx_edges[p.target];
                 framing_count[source] = k + 1;
                 if (last) framing[source] = null;
             end
@@ -231,6 +242,7 @@ package er_ref_model;
                 end
                 void'(pending[q].pop_front());
                 if (target >= 4 && source < 4) note_latency(p, time_ns);
+                if (target < 4) p.head_out_edge = tx_edges[target];
                 arrival_order[target].push_back(source);
                 current[target] = p;
                 current_index[target] = 1;
@@ -253,11 +265,46 @@ package er_ref_model;
             end
             if (current_index[target] >= p.length) begin
                 if (current_zero[target]) completed[p.source] = saturate(completed[p.source] + 1);
+                if (target < 4 && !p.zero_fill && !current_zero[target]) tail_wait(target, p);
+                p.returned_ns = $realtime;
                 current[target] = null;
                 packets_delivered++;
                 delivered_from[p.source]++;
                 delivered_ns[p.source] = time_ns;
             end
+        endfunction
+
+        // Inside a packet our transmitter does not wait for the stop, so once the head is
+        // out the tail follows at the pace the packet reached the chip. A gap may only
+        // come from an empty escape stage, which the tail's own way through the chip
+        // bounds.
+        function void tail_wait(int target, er_packet p);
+            longint since_head;
+            longint since_entry;
+            since_head = tx_edges[target] - p.head_out_edge;
+            since_entry = tx_edges[target] - p.tail_entry_edge;
+            if (since_head > p.length - 1 && since_entry > tx_tail_wait_max) tx_tail_wait_max = int'(since_entry);
+            if (since_head > p.length - 1 + TAIL_SLACK && since_entry > TAIL_SLACK)
+                bench_fail($sformatf("so%0d: tail of a packet from input %0d launched %0d tx_clk cycles after its head and %0d after it entered the chip",
+                                     target, p.source, since_head, since_entry));
+        endfunction
+
+        // Whether the places of a receive path may have been above 2 at any time from
+        // from_ns to to_ns. A place counts from the capture of its head until return_ns
+        // after its tail left the chip.
+        function bit places_over(int channel, real from_ns, real to_ns, real return_ns);
+            er_packet keep[$];
+            int       count;
+            count = 0;
+            foreach (counted[channel][j]) begin
+                er_packet p;
+                p = counted[channel][j];
+                if (p.returned_ns >= 0.0 && p.returned_ns + return_ns <= from_ns) continue;
+                keep.push_back(p);
+                if (p.head_capture_ns <= to_ns) count++;
+            end
+            counted[channel] = keep;
+            return count > 2;
         endfunction
 
         function void note_latency(er_packet p, real time_ns);
@@ -273,6 +320,7 @@ package er_ref_model;
 
         function void core_reset_assert();
             for (int o = 0; o < 8; o++) output_blind[o] = 1'b1;
+            for (int n = 0; n < 4; n++) counted[n].delete();
         endfunction
 
         function void core_reset_release();
@@ -287,12 +335,16 @@ package er_ref_model;
                 current[i] = null;
                 output_blind[i] = 1'b0;
             end
-            for (int n = 0; n < 4; n++) pads_left[n] = 8;
+            for (int n = 0; n < 4; n++) begin
+                pads_left[n] = 8;
+                counted[n].delete();
+            end
             reset_config();
         endfunction
 
         function void rx_reset_assert(int channel);
             lossy_window[channel] = 1'b1;
+            counted[channel].delete();
             for (int o = 0; o < 8; o++) begin
                 foreach (pending[channel * 8 + o][j]) begin
                     pending[channel * 8 + o][j].lossable = 1'b1;
@@ -330,6 +382,7 @@ package er_ref_model;
 
         function void rx_reset_release(int channel);
             lossy_window[channel] = 1'b0;
+            counted[channel].delete();
             framing[channel] = null;
             drop_to_head[channel] = 1'b1;
         endfunction

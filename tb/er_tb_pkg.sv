@@ -53,6 +53,14 @@ package er_tb_pkg;
     // follow the design's state stand down from test entry until that reset ends.
     bit  scan_running = 1'b0;
 
+    // Our stop may be high for reasons other than places: a rate switch, a reset of
+    // either side. Each sets the time up to which the place check stands down.
+    real stop_excused_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+
+    function automatic void excuse_stop(int channel, real span_ns);
+        if ($realtime + span_ns > stop_excused_ns[channel]) stop_excused_ns[channel] = $realtime + span_ns;
+    endfunction
+
     // far die, per channel
     flit_t far_queue [4][$];
     int  far_gap_percent [4] = '{0, 0, 0, 0};
@@ -60,11 +68,19 @@ package er_tb_pkg;
     int  far_stop_permille [4] = '{0, 0, 0, 0};
     int  far_stop_longest [4] = '{0, 0, 0, 0};
     bit  far_mute_on_stop [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+    bit  far_muted_now [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
     int  far_spacing [4] = '{1, 1, 1, 1};
     longint far_launched [4] = '{0, 0, 0, 0};
     longint far_captured [4] = '{0, 0, 0, 0};
+    longint far_heads [4] = '{0, 0, 0, 0};
     int  far_after_stop_max = 0;
+    int  far_double_pulse_heads = 0;
+    int  far_long_drops = 0;
     int  tx_stop_flits_max = 0;
+    longint tx_edges [4] = '{0, 0, 0, 0};
+    longint tx_heads_checked = 0;
+    int  tx_tail_wait_max = 0;
+    longint places_checks = 0;
     int  pads_checked = 0;
     int  tx_pauses = 0;
     longint launch_phase_checks = 0;

@@ -69,6 +69,7 @@ module er_channel #(
     wire        rate_select;
 
     wire        captured_valid;
+    wire        captured_start;
     wire [65:0] captured_flit;
     wire        far_stop;
     wire        fifo_room;
@@ -230,6 +231,7 @@ module er_channel #(
         .si_tail    (si_tail),
         .si_stop    (si_stop),
         .flit_valid (captured_valid),
+        .flit_start (captured_start),
         .flit       (captured_flit),
         .far_stop   (far_stop)
     );
@@ -238,6 +240,7 @@ module er_channel #(
         .clk          (rx_clock),
         .reset_n      (receive_rx_reset_n),
         .in_valid     (captured_valid),
+        .in_start     (captured_start),
         .in_flit      (captured_flit),
         .fifo_room    (fifo_room),
         .return_gray  (returned_gray),

@@ -10,6 +10,7 @@ module er_rx_capture (
     input         si_tail,
     input         si_stop,
     output        flit_valid,
+    output        flit_start,
     output [65:0] flit,
     output        far_stop
 );
@@ -38,14 +39,16 @@ module er_rx_capture (
         end
     end
 
-    // packet framing
-    assign flit_valid = valid_q & (head_q | (remaining != 4'd0));
+    // Packet framing. A head marker inside a packet is carried as a body flit,
+    // and the top counts the mismatch.
+    assign flit_start = valid_q & head_q & (remaining == 4'd0);
+    assign flit_valid = flit_start | (valid_q & (remaining != 4'd0));
 
     always @(posedge clk) begin
         if (!reset_n) begin
             remaining <= 4'd0;
         end else if (flit_valid) begin
-            if (head_q) begin
+            if (flit_start) begin
                 remaining <= data_q[10] ? 4'd8 : 4'd0;
             end else begin
                 remaining <= remaining - 4'd1;

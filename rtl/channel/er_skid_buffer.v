@@ -11,6 +11,7 @@ module er_skid_buffer #(
     input         clk,
     input         reset_n,
     input         in_valid,
+    input         in_start,
     input  [65:0] in_flit,
     input         fifo_room,
     input  [2:0]  return_gray,
@@ -104,7 +105,7 @@ module er_skid_buffer #(
     assign returned = {return_gray_sync[2],
                        return_gray_sync[2] ^ return_gray_sync[1],
                        ^return_gray_sync};
-    assign counted_next = counted + {2'd0, in_valid & in_flit[64]} - (returned - returned_seen);
+    assign counted_next = counted + {2'd0, in_start} - (returned - returned_seen);
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -289,7 +289,7 @@ module rate_switch_gls_tb;
 
     // Far transmitter, sending back what the far receiver took. It reads so_stop
     // through a capture flop and two synchronizer flops, only ahead of a head,
-    // and starts a second head within 11 cycles only on a stop low for 3 cycles.
+    // and starts a second head within 11 cycles only on a stop low for 6 cycles.
     reg        stop_capture = 1'b1;
     reg        stop_first = 1'b1;
     reg        stop_seen = 1'b1;
@@ -311,12 +311,12 @@ module rate_switch_gls_tb;
         si_head <= 1'b0;
         si_tail <= 1'b0;
         si_data <= 64'd0;
-        far_low_now = (stop_seen !== 1'b0) ? 0 : (far_low < 3 ? far_low + 1 : 3);
+        far_low_now = (stop_seen !== 1'b0) ? 0 : (far_low < 6 ? far_low + 1 : 6);
         far_low = far_low_now;
         far_head = (far_remaining == 0);
         far_send = loop_out < loop_in && ($random & 15) != 0;
         if (far_send && far_head)
-            far_send = stop_seen === 1'b0 && (last_head_age >= 11 || (previous_head_age >= 11 && far_low_now == 3));
+            far_send = stop_seen === 1'b0 && (last_head_age >= 11 || (previous_head_age >= 11 && far_low_now == 6));
         if (far_send && far_head) begin
             previous_head_age = last_head_age < 11 ? last_head_age + 1 : 11;
             last_head_age = 0;
