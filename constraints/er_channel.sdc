@@ -162,9 +162,13 @@ if {$channel_mode eq "shift"} {
     # core side, against the mean arrival of core_clk
     set core [at_mean_arrival core_clk]
 
-    # rxf_pop and rxf_done come from the top's grant logic late in the cycle
-    set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports {rxf_pop rxf_done}]
-    set_input_delay {*}$core -min 0 [get_ports {rxf_pop rxf_done}]
+    # rxf_pop comes from the top's grant logic late in the cycle
+    set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports rxf_pop]
+    set_input_delay {*}$core -min 0 [get_ports rxf_pop]
+
+    # rxf_done comes from a register of the top's receive input
+    set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports rxf_done]
+    set_input_delay {*}$core -min 0 [get_ports rxf_done]
 
     # txf_flit and txf_valid come straight from the top's crossbar output register
     set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {txf_flit* txf_valid}]

@@ -127,9 +127,9 @@ Port               Dir    Width  Clock         Side   Function
 =================  =====  =====  ============  =====  =========================================
 
 ``rxf_pop`` must be high only while ``rxf_valid`` is high. ``rxf_done`` is high
-once per packet, in the cycle in which the top takes its last flit from
-``rxf_flit`` or from its own hold register, and never for the zero flits that
-complete a packet under ``rxf_reset``. ``txf_valid`` must
+for one cycle per packet, driven from a register in the cycle after the top
+takes the packet's last flit from ``rxf_flit`` or from its own hold register,
+and never for the zero flits that complete a packet under ``rxf_reset``. ``txf_valid`` must
 write a head only when a place is free, as the bubble test at the top ensures.
 The flits of one packet arrive in order and may have idle cycles between them,
 since a packet from a receive input is cut through at the rate it arrives.

@@ -228,13 +228,15 @@ the seam whole, so that a place once taken is always filled and always freed,
 whatever the stop does meanwhile.
 
 A captured head takes a place at the next ``rx_clk`` edge. The top returns it
-with ``rxf_done`` when it takes the packet's last flit, from the FIFO register
-or from its hold register, not when the flit leaves the FIFO. A place returned
+with ``rxf_done``, from a register, one cycle after it takes the packet's last
+flit from the FIFO register or from its hold register, not when the flit
+leaves the FIFO. A place returned
 only when the next packet leaves would stay counted behind a front that waits
 for a full stage, and the ring would lock. The partition counts the returns in
 a 3-bit Gray counter on ``core_clk``, which crosses to ``rx_clk`` through a
-two-flop synchronizer. The count takes a return 3 or 4 ``rx_clk`` cycles after
-the top took the tail.
+two-flop synchronizer. The count takes a return about 4 ``rx_clk`` cycles after
+the top took the tail (one ``core_clk`` cycle for ``rxf_done``, one for the
+counter, and 2 or 3 ``rx_clk`` cycles through the synchronizer).
 
 The skid registers a stop request on ``rx_clk`` from the count after each edge:
 

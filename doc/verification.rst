@@ -4,10 +4,10 @@ Verification
 The self-checking testbench ``blansko_er_tb`` (``tb/``) drives the whole
 bridge as ``dut`` and was written from :doc:`plan` and :doc:`interface`, not
 from the RTL. The partition is tested where it stands, as ``dut.u_ch0`` (and
-its three copies). The bench models each far die (a transmitter that obeys our
-``soN_stop`` through its own capture and synchronizer, and a receiver with a
-skid that raises ``siN_stop``), the four mesh ports, and a register-ring host
-that waits for each frame to come back.
+its three copies). The bench models each far die (a transmitter that keeps the
+sender rule of :doc:`interface` against our ``soN_stop``, through its own
+capture and synchronizer, and a receiver that raises ``siN_stop``), the four
+mesh ports, and a register-ring host that waits for each frame to come back.
 
 The reference model (``tb/er_ref_model.sv``) predicts each packet's output and
 content: routing by the tables, local packets by endpoint, the offset step at
@@ -17,15 +17,19 @@ leave consecutively. Every run also checks, in every cycle:
 
 * the 8 pad flits after each core reset, and the levels of ``soN_valid`` and
   ``soN_stop`` in resets and test mode;
-* that our transmitter stops within one ``rx_clkN`` and three ``tx_clkN``
-  cycles of ``siN_stop``;
+* every head our transmitter sends, against the sender rule replayed on a copy
+  of our stop path (capture on ``rx_clkN``, two flops on ``tx_clkN``), and the
+  tail of each packet within 16 transmit cycles of its head, so that a packet
+  never waits for the stop;
+* ``soN_stop`` against the packets counted in our receive path: never high
+  with at most 2, pulses of 2 cycles after about 11 high with 3, high with 4;
 * every high and low phase of every ``tx_clkN`` (at least 450 ps), and
   ``soN_stop`` high around each pause of it and for three cycles of the new
   ``tx_clkN`` after it;
 * that every seam output changes at least a quarter of the ``tx_clkN``
   period away from its rising edges, so the far die captures in the middle of
   the window;
-* ``soN_stop`` high and ``soN_valid`` low three transmit cycles after a
+* ``soN_stop`` high and no head sent from the third transmit cycle after a
   receive reset reaches the receive path;
 * the last half-rate edge of ``tx_clkN`` within 16 core periods of a core
   reset;
@@ -60,8 +64,9 @@ Run                What it checks
 ``reset_rx``       each receive reset alone under a granted packet and while the
                    far die stops us; completion with zero flits and its counter
 ``reset_ring``     ring reset during a route-table write under traffic
-``stop_switch``    stop as a rate switch starts with the skid nearly full, our
-                   side at half rate and the far side at full
+``stop_switch``    stop as a rate switch starts with the receive paths loaded,
+                   our side at half rate and the far side at full; the pulses
+                   with 3 packets held and the steady stop with 4
 ``order_stop``     mixed lengths under random stop, FIFO and skid filled and
                    released
 ``framing``        missing and extra tails, a corrupted length, headless flits, a
@@ -104,14 +109,14 @@ Model counterexamples
 Each counterexample of the protocol models (:doc:`models`) is kept as a
 test:
 
-* The trickle started just before a rate-switch pause left 7 skid entries
-  free. ``make model-findings`` rebuilds it from the model with the old rule
-  and must end in the error. The bench cannot see it, since 28 entries still
-  hold every flit; ``stop_switch`` checks that no flit is lost when a rate
-  switch meets a stop.
-* Gaps inside a packet from a receive path: ``order_stop`` stops the far
-  transmitters at random inside packets routed to transmit outputs, and the
-  scoreboard checks the packets arrive whole and in order.
+* A stop pulse widened by the crossings between the dies' clocks, taken for a
+  steady low: ``make ring-sim-bad`` runs the ring with the steady low cut back
+  to 3 cycles and bridge 1's clock 0.2% slow, and must find 5 packets in a
+  receive path and the ring stopped.
+* Gaps inside a packet from a receive path: in ``order_stop`` the far
+  transmitters leave 15% of their cycles idle, also inside packets, and stop
+  us at random, and the scoreboard checks that packets routed to transmit
+  outputs arrive whole and in order.
 * Shared mesh inputs lock the ring: ``make model-findings`` rebuilds both
   variants and must find the lock. The bench keeps the port rule in every run.
 
@@ -174,10 +179,11 @@ side writes one- and nine-flit packets into the escape stage whenever a place
 is free, leaving one cycle in sixteen idle at random, and takes ``rxf_flit``
 in seven cycles out of eight. The far receiver captures ``so_*`` on the rising
 edge of ``tx_clk``, checks the 8 pad flits and then every flit in order
-against those written, and hands them to the far transmitter. That transmitter sends them back on ``rx_clk`` (1 GHz, its own
-phase) with flits of its own in between, and obeys ``so_stop`` through a
-capture flop and two synchronizer flops. The far receiver raises ``si_stop``
-in short random bursts. Over the register ring the bench writes the control
+against those written, and hands them to the far transmitter. That transmitter
+sends them back on ``rx_clk`` (1 GHz, its own phase) and keeps the sender rule
+against ``so_stop`` through a capture flop and two synchronizer flops. The core
+side raises ``rxf_done`` with the last flit of each packet it takes. The far
+receiver raises ``si_stop`` in short random bursts. Over the register ring the bench writes the control
 register, full and half in turn, at random ring cycles, until each direction
 of the switch has started at both levels of ``core_div2`` and at least 8
 switches are done. It then ends at half rate with a core reset.

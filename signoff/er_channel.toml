@@ -50,15 +50,15 @@ name = ["rxf_flit*", "rxf_valid", "rxf_reset"]
 modes = ["full", "half"]
 output_pct = [0, 70]
 
-# the top's grant decides rxf_pop and rxf_done late in the cycle
+# the top's grant decides rxf_pop late in the cycle
 [[timing.port]]
-name = ["rxf_pop", "rxf_done"]
+name = ["rxf_pop"]
 modes = ["full", "half"]
 input_pct = [0, 65]
 
-# straight from the top's crossbar output register
+# straight from registers of the top's crossbar and receive inputs
 [[timing.port]]
-name = ["txf_flit*", "txf_valid"]
+name = ["txf_flit*", "txf_valid", "rxf_done"]
 modes = ["full", "half"]
 input_pct = [0, 40]
 

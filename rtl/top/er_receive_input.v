@@ -33,6 +33,7 @@ module er_receive_input (
     reg        completing;
     reg [3:0]  remaining;
     reg        last_flag;
+    reg        done_q;
 
     wire       idle;
     wire       bypass_valid;
@@ -73,10 +74,19 @@ module er_receive_input (
     assign take = selected & present_valid;
     assign granted = selected & idle;
 
-    // The partition returns the packet's place to the far side as we take
-    // its last flit. Zero flits that complete a packet under rxf_reset
-    // return none, since the reset clears the count.
-    assign rxf_done = take & present_last & ~completing & ~rxf_reset;
+    // The partition returns the packet's place to the far side once we have
+    // taken its last flit. The grant comes late in the cycle, so the pulse
+    // leaves from a register. Zero flits that complete a packet under
+    // rxf_reset return none, since the reset clears the count.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            done_q <= 1'b0;
+        end else begin
+            done_q <= take & present_last & ~completing & ~rxf_reset;
+        end
+    end
+
+    assign rxf_done = done_q;
 
     // hold register
     always @(posedge clk) begin
