@@ -24,13 +24,17 @@ ring-sim:
 
 # Bridge 1's clock 0.2% slow, one- and nine-flit packets, links open from
 # reset. Each crossing of the stop pulse can widen it by a cycle when the clocks
-# differ. With a steady low of 3 cycles the far sender took such a pulse for a
-# steady low at these seeds, a receive path held 5 packets and the ring stopped
-# (ring-sim-bad keeps that case).
+# differ. With a steady low of 3 cycles the far sender takes such a pulse for a
+# steady low, and at seeds 3, 9, 10 and 12 a receive path then holds 5 packets
+# and the ring stops (ring-sim-bad keeps seed 10).
 ring-sim-drift:
 	mkdir -p $(RING_SIM_OUT)
+	$(call ring_pass_run,drift_3,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=3)
 	$(call ring_pass_run,drift_5,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=5)
 	$(call ring_pass_run,drift_7,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=7)
+	$(call ring_pass_run,drift_9,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=9)
+	$(call ring_pass_run,drift_10,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=10)
+	$(call ring_pass_run,drift_12,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=12)
 
 # one broken design that must fail: name, patch, plusargs, what the log must
 # show, and optionally a second thing it must show
@@ -59,7 +63,7 @@ ring-sim-bad:
 	$(call ring_bad_run,pulse_one_cycle,ring_pulse_one_cycle.patch,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87,nothing moved)
 	$(call ring_bad_run,window_short,ring_sender_window_short.patch,+hops=6 +fill=0 +open=0 +short=100,3 heads sent within 11)
 	$(call ring_bad_run,stop_path_long,ring_stop_path_long.patch,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87,5 packets in the receive path,nothing moved)
-	$(call ring_bad_run,steady_low_short,ring_steady_low_short.patch,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=5,5 packets in the receive path,nothing moved)
+	$(call ring_bad_run,steady_low_short,ring_steady_low_short.patch,+hops=6 +fill=0 +open=0 +short=50 +drift +seed=10,5 packets in the receive path,nothing moved)
 
 # one run that must end in the stall: name, plusargs
 define ring_lock_run
