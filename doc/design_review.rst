@@ -139,24 +139,25 @@ Second reading
        place is taken by a through packet, but its departure does not bring
        the skid below the stop level, so the free place never moves upstream.
      - serious
-     - Open. The stop level and the trickle do not keep a full ring moving.
-       A ring of two bridges locks at full rate when a one-flit packet takes
-       the last place, and with nine-flit packets when one bridge runs at
-       half rate. With nine-flit packets at equal rates it drains. The fix
-       needs a receive path's room counted in places, packets sent whole
-       across the seam and a stop that can offer the last free place (rule 3
-       of the place model); it changes the seam protocol and is not in the
-       RTL.
-     - ``escape_ring_lock.m`` (no lock with nine-flit packets); the
-       ``escape_ring_lock_mixed_rate`` and ``escape_ring_lock_short_head``
-       counterexamples (``make model-findings``); ``make ring-sim`` drains,
-       ``make ring-sim-lock`` shows both locks on the RTL, ``make
-       ring-sim-bad`` shows the drain check failing. ``escape_ring_places.m``
-       compares stop rules counted in places; its findings show the earlier
-       candidate and a late place return locking. ``escape_ring_pulse.m``
-       checks the proposed rule register by register, and its findings show
-       a short window, a short pulse and a misread pulse failing. Listed as
-       open.
+     - Fixed in the RTL. The stop level and the trickle did not keep a full
+       ring moving: a ring of two bridges locked at full rate when a one-flit
+       packet took the last place, and with nine-flit packets when one bridge
+       ran at half rate. The receive path is now counted in places, packets
+       cross the seam whole, a place comes back when the top has taken the
+       packet's tail (``rxf_done``), and the stop offers the last free place
+       with a 2-cycle pulse that lets exactly one head through (a second head
+       within 11 cycles needs 6 low cycles). One-flit streams across the
+       seam fall to 166 flits per 1000 cycles.
+     - ``make ring-sim`` and ``make ring-sim-drift`` drain every run that
+       locked before, also with one clock 0.2% slow; ``make ring-sim-lock``
+       shows both locks under the earlier rule (patch); ``make ring-sim-bad``
+       catches five broken variants. ``escape_ring_pulse.m`` checks the rule
+       register by register at full, half and mixed rates, and
+       ``seam_link.m`` each pair of rates. The counterexamples of the earlier
+       rule (``escape_ring_lock_*``) and of a 3-cycle steady low
+       (``seam_link_stretched_pulse``) are ``make model-findings`` targets.
+       Not covered: rate switches and resets during ring traffic, and rings
+       of more than three bridges (see :doc:`models`).
    * - S2
      - A core reset of the sending die cuts a granted packet; the far die then
        frames the next packet into the cut one.

@@ -5,10 +5,10 @@ We check the seam link and the escape ring with two small Murphi models and
 the rumur model checker. ``make model`` generates each verifier, compiles it
 with ``gcc -O2 -mcx16``, runs it on 4 threads with a limit of 300 s, and fails
 if a verifier finds an error, crashes or runs out of time. ``make
-model-findings`` rebuilds the counterexamples (the seam link's free room, the
-mesh-input rule, the ring locks of today's stop, and the stop rules that lock
-when the ring is counted in places) from variants of the same files, and fails
-unless each ends in an error. Scratch output goes to ``build/model``.
+model-findings`` rebuilds the counterexamples (the mesh-input rule, the ring
+locks of the earlier stop rule, the stop rules that lock when the ring is
+counted in places, and the broken variants of the rule in the RTL) from
+variants of the same files, and fails unless each ends in an error. Scratch output goes to ``build/model``.
 
 A property below is shown to hold only at the sizes stated, and only where
 the checker finished without an error.
@@ -23,91 +23,81 @@ Seam link
 ``model/seam_link.m`` follows one direction of one channel in steps of
 500 ps. It holds:
 
-* our ``tx_clk`` with the rate switch, and the transmit stage, which launches
-  a flit on each rising edge while its synchronized ``si_stop`` is low and the
-  escape stage offers a flit;
+* our ``tx_clk`` and the transmit stage, which reads its synchronized
+  ``si_stop`` only ahead of a head, sends a started packet whole, and keeps
+  the head window of 11 cycles with a steady low of ``STEADY_LOW`` cycles;
 * the far capture stage on the rising edge of our forwarded clock, half a
-  period after launch;
-* the far skid buffer with its bypass, the stop request with the trickle, the
-  two-flop synchronizer into the far ``tx_clk`` and the far ``so_stop`` flop;
+  period after launch, which frames flits by the head's length;
+* the far skid buffer with its bypass, the FIFO of 9 flits (8 entries and the
+  output register), and the place count: a captured head takes a place at the
+  next edge, and the far top, which starts a packet whenever it likes and then
+  takes its flits as they come, returns the place with the tail through a
+  return counter on ``core_clk`` and a two-flop synchronizer on the far
+  ``rx_clk``;
+* the stop request of ``er_skid_buffer`` (low with at most 2 places counted,
+  high with 4, and with 3 a pulse of 2 cycles after 11 high), the two-flop
+  synchronizer into the far ``tx_clk`` and the far ``so_stop`` flop;
 * our capture of ``si_stop`` on the far forwarded clock and our two-flop
   synchronizer;
-* the rate switch on both dies, so that both the forced stop with a paused
-  stop path (far die) and a paused ``rx_clk`` (our die) occur.
+* the rate switch on both dies, selected by ``RATE_SWITCHES``.
 
 Each ``tx_clk`` runs at full rate (1 ns) or half rate (2 ns) with a free start
-phase, and either die may start a rate switch at any step. The escape stage is
-a source that may or may not offer a flit on each edge, which covers every mix
-of 1- and 9-flit packets. The asynchronous FIFO and the top are replaced by a
-free choice, on each ``rx_clk`` edge, of whether the FIFO has room. Flits carry
-a sequence number modulo 2, checked where they enter the FIFO.
+phase. A synchronizer's first flop takes a change that coincides with its edge
+either at that edge or at the next one, chosen afresh at every edge. The escape
+stage offers a head of 1 or 9 flits at any edge. Flits carry a sequence bit,
+checked where they enter the FIFO.
 
-All sizes are the plan's: ``SKID_DEPTH = 28``, ``STOP_LEVEL = 7``, and a
-trickle after 20 cycles with 18 entries free, 3 cycles long.
+The model checks that the skid and the FIFO never overflow, that flits reach
+the FIFO in order with none lost or repeated, that the capture never has to
+drop a flit, that no more than 4 places are counted, that the count matches
+the packets held plus the returns in flight, and the liveness property that
+the link can always drain and reopen (nothing held or counted, and the request,
+``so_stop`` and our synchronized stop low).
 
-The model checks that the skid never overflows, that flits reach the FIFO in
-order with none lost or repeated, that the skid keeps ``ROOM_KEPT`` entries
-free, and the liveness property that from every reachable state the link can
-drain and reopen (skid empty, stop request, ``so_stop`` and our synchronized
-stop all low).
+With every rate and rate switch in one run the checker does not finish in
+300 s, and with rate switches it does not finish even from one pair of rates
+(24 million states and no error when stopped). ``make model`` therefore runs
+the model once for each pair of rates without rate switches. With our side at
+half rate the liveness pass alone runs past 300 s, so those two runs check only
+the invariants.
 
-It leaves out resets and pad flits, packet framing, the FIFO's pointers and
-synchronizers, frequency drift between the dies (the periods are exact and
-only the phases are free), and the other direction of the channel.
+It leaves out resets and pad flits, gaps inside a packet, the top's hold
+register (one flit less room than the RTL), the FIFO's pointer synchronizers,
+the Gray code of the return counter, and the other direction of the channel.
 
-Decisions the plan leaves open
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding: a widened pulse
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model makes these choices. Each should be written into the plan.
+The first version of the new rule took 3 low cycles for the steady level. The
+seam link model fails with it at full rate on both dies, with no rate switch
+(``seam_link_stretched_pulse``):
 
-#. The stop request register is loaded at each ``rx_clk`` edge from the skid
-   occupancy after that edge's push and pop, so it is high in every cycle in
-   which the skid holds ``STOP_LEVEL`` flits or more.
-#. The trickle counts consecutive ``rx_clk`` cycles with the stop request
-   high, saturating at 20. A drop starts at an edge where the count is 20 and
-   at least 18 entries are free after that edge. The request is then low for
-   3 ``rx_clk`` cycles, the first included, then follows the level again, and
-   the count starts from 0.
-#. A synchronizer's first flop takes a change that coincides with its edge
-   either at that edge or at the next one. As in the plan's round-trip table,
-   there is no further cycle for metastability.
-#. The rate switch disables the running gate at the first falling edge after
-   the third forced ``tx_clk`` edge, waits 4 core cycles, and starts the new
-   clock in its low phase, so its first rising edge comes 0.5 or 1 ns later.
-   It releases ``so_stop`` at the third rising edge of the new clock.
-#. Wire flight adds no cycle beyond the half period between launch and the far
-   capture, since data and forwarded clock travel together.
+#. One one-flit and two nine-flit packets are counted and the top holds the
+   front one, so the request is high.
+#. After 11 cycles high the request drops for its 2-cycle pulse. The far
+   synchronizer's first flop takes the fall at a coincident edge at once and
+   the rise at the next edge, so ``so_stop`` is low for 3 cycles.
+#. Our synchronizer passes the 3 cycles on. The sender starts a head on the
+   second low cycle, since no head went out in the last 11, and another on the
+   third, which it takes for the steady level.
+#. Both heads are counted, 5 places. With nine-flit packets that is 45 flits
+   against 37 of room, and the skid overflows.
 
-Finding: the trickle during a rate switch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A pulse of N cycles leaves a two-flop synchronizer as N - 1 to N + 1 cycles
+when its edges meet the destination's. At equal rates both crossings of the
+stop path can meet at the same phase, so the sender can see a 2-cycle pulse for
+4 cycles. With a steady low of 4 the model still fails, and with 5 it holds at
+every pair of rates without rate switches. The RTL uses 6. A count of edges
+alone, which ignores that both crossings are tied to the same two clocks,
+allows a 5-cycle pulse when the far transmit clock runs at half rate, and the
+extra cycle also covers what the model does not, the rate switches. The ring simulation found
+the same failure from the other side, with one die's clock 0.2% slow (see
+below). RTL simulation with ``er_sync`` cannot show it at equal rates, since
+the flop model takes every change at the first edge after it.
 
-The trickle was first planned for 16 free entries. With that rule and
-``ROOM_KEPT = 9`` the checker finds a counterexample: the worst case is 21
-flits in the skid, so 7 entries are free, not the 9 that a whole packet needs.
-No flit is lost, since 28 entries remain enough. ``make model-findings``
-rebuilds this trace from the model with the old rule.
-
-Steps of the trace, as a directed test:
-
-#. Run the far die (the receiver, which launches ``so_stop``) at half rate and
-   our transmitter at half rate. Hold ``rxf_pop`` low at the far die.
-#. Send until the far skid holds 11 flits with its stop request high, and keep
-   it high for 20 ``rx_clk`` cycles.
-#. Start our rate switch to full rate so that the far trickle begins at the
-   last forwarded clock edge before our gate is disabled.
-#. Our ``tx_clk`` pauses for 4 core cycles. The far ``rx_clk`` stops with it,
-   so the dropped request stays low through the pause and 2 more ``rx_clk``
-   cycles after the restart, and the far ``so_stop`` falls meanwhile.
-#. At full rate our transmitter sends 9 flits before the raised stop reaches
-   it. The skid holds 20 flits and 8 entries are free.
-
-The cause is that the trickle is timed in ``rx_clk`` cycles, which stop while
-the far transmitter's clock pauses. Without rate switches the 9 free entries
-hold (90,520 states), and so do they with rate switches and no trickle
-(3,939,644 states), so the plan's ``A = 12`` holds across a rate switch. The
-plan and the RTL now start a trickle only with 18 entries free, and the
-committed model checks ``ROOM_KEPT = 9`` with the liveness property (2,593,574
-states, 178 s, no error).
+The earlier findings of this model (the trickle during a rate switch, and the
+stop level and trickle choices it fixed) belong to the stop rule before places
+and are no longer in ``make model-findings``.
 
 Escape ring
 -----------
@@ -318,19 +308,79 @@ while the other skid holds 11.
 The ring in RTL
 ^^^^^^^^^^^^^^^
 
-``tests/ring/er_ring_tb.sv`` joins two ``blansko_er`` tops on channel 0. The
-``so0`` outputs and ``tx_clk0`` of each bridge drive ``si0`` and ``rx_clk0`` of
-the other, and each ``so0_stop`` returns to its sender. Over the register ring
-we set receive input 0 to through. The route tables and the seam register keep
-their reset values, so every head leaves on channel 0 with ``dx`` less one and
-leaves the ring at mesh port 0 when ``dx`` reaches 0. Each mesh port 0 offers
-24 packets that cross 5 or 6 seams. The bench checks every flit at the mesh
-outputs and counts the cycles in which every skid holds 7 flits or more with
-its stop request high while at most one place is free, which is the case. It
-fails if nothing moves on the ring for 2 us, if a packet is missing 15 us after
-the last link opened, or if the case never occurs. To drive the ring into the
-case, it first holds both senders stopped, so that each stage takes two
-packets from its mesh port, and then opens the links 400 cycles apart.
+``tests/ring/er_ring_tb.sv`` joins two ``blansko_er`` tops on channel 0 (three
+with ``RING_SIM_BRIDGES=3``). The ``so0`` outputs and ``tx_clk0`` of each
+bridge drive ``si0`` and ``rx_clk0`` of the next, and each ``so0_stop`` returns
+to its sender. Over the register ring we set receive input 0 to through. The
+route tables and the seam register keep their reset values, so every head
+leaves on channel 0 with ``dx`` less one and leaves the ring at mesh port 0
+when ``dx`` reaches 0. Each mesh port 0 offers 24 packets that cross 5 or 6
+seams. To drive the ring into the full case, the fill runs first hold both
+senders stopped, so that each stage takes two packets from its mesh port, and
+then open the links 400 cycles apart; the other runs open the links from reset.
+
+The bench checks every flit at the mesh outputs. It counts the cycles of the
+full case: every stop request high, every receive path at 3 or 4 places and at
+most one free place in the stages. It fails if nothing moves on the ring for
+2 us, if a packet is missing 15 us after the last link opened, or if the case
+never occurs. In every cycle it also checks that the RTL's place count is never
+below its own count of packets held and never above 4, that no receive path
+holds more than 4 packets, that no flit is written into a full skid, that no
+sender pauses inside a packet, that no sender sends 3 heads in 11 cycles, and
+the sender rule and the stop request replayed from :doc:`interface`.
+
+The runs on the current RTL (``make ring-sim`` and ``make ring-sim-drift``,
+Icarus 13):
+
+=================  ==============================================  ================  ==========  ===========  ========
+Run                Set-up                                          Last packet after  Full case   All paths    Largest
+                                                                   last link opened   (cycles)    at 4         skid
+=================  ==============================================  ================  ==========  ===========  ========
+``full``           both at full rate, nine-flit packets, fill      8.0 us            7,193       5,833        26
+``half``           both at half rate, fill                         4.8 us            2,856       639          26
+``mixed_rate``     bridge 0 at half rate, bridge 1's clock         4.7 us            2,671       1,446        26
+                   0.87 ns later, links open from reset
+``mixed_length``   full rate, half the packets of one flit,        6.1 us            5,202       4,260        18
+                   links open from reset
+``one_flit``       full rate, one-flit packets only                1.1 us            119         30           0
+``drift_N``        as ``mixed_length``, bridge 1's clock 0.2%      6.0 to 7.2 us     5,084 to    4,046 to     18 to 26
+                   slow, seeds 3, 5, 7, 9, 10, 12                                    6,367       5,217
+=================  ==============================================  ================  ==========  ===========  ========
+
+Every run delivered all 48 packets and counted at most 4 places. The runs that
+locked under the earlier rule, ``mixed_rate`` and ``mixed_length``, now drain.
+Further runs by hand, before the return pulse was registered in the top, also
+drained: nine phases of bridge 1's clock (0.05 to 0.95 ns) for each of full,
+half, mixed rate with either bridge at half rate, mixed length and one-flit
+streams (54 runs), seeds 2 to 9 of three of them (24 runs), and four runs with
+three bridges.
+
+``make ring-sim-lock`` applies ``tests/cases/ring_old_stop_rule.patch``, which
+puts back the skid's stop level and trickle and a transmit stage that reads the
+stop at every flit, and requires both former locks. ``mixed_rate`` stalls with
+3 of 48 packets delivered and ``mixed_length`` with 6, both stages full. Over
+the nine phases the mixed-rate ring locks at the same five phases as before.
+
+``make ring-sim-bad`` requires each broken variant to be caught:
+
+=================================  ====================================  ==================================================
+Patch                              Run                                   Caught by
+=================================  ====================================  ==================================================
+``ring_pulse_at_four_places``      ``full``                              5 places counted, then nothing moves
+``ring_pulse_one_cycle``           ``mixed_rate``                        the half-rate bridge misses the pulse, nothing
+                                                                         moves
+``ring_sender_window_short`` (8)   ``one_flit``                          3 heads within 11 cycles; the ring drains
+``ring_stop_path_long``            ``mixed_rate``                        5 packets in a receive path, nothing moves
+``ring_steady_low_short`` (3)      ``drift_10``                          5 packets in a receive path, nothing moves
+=================================  ====================================  ==================================================
+
+A window of 10, a pulse after 6 cycles high and a steady low of 2 let the ring
+drain, and only the replayed rule catches them. A place returned when the head
+is taken rather than the tail is caught by the count check in every run but
+``one_flit``, where head and tail are one flit; it was run by hand only.
+
+Under the earlier rule the ring runs were as follows, with the lock traced as
+a directed test below.
 
 =====================  ======================================  ===============================================
 Run                    Set-up                                  Outcome
@@ -340,24 +390,12 @@ Run                    Set-up                                  Outcome
                                                                skid 13
 ``ring-sim``, half     both at half rate                       all delivered after 6.8 us, case held for
                                                                2,408 cycles, largest skid 13
-``ring-sim-bad``       full rate with                          nothing moves from 1.6 us, largest skid 17
-                       ``ring_stop_path_long.patch``
 ``ring-sim-lock``,     bridge 0 at half rate, bridge 1's       nothing moves from 1.7 us, both stages full,
 mixed rate             clock 0.87 ns later, links open from    both skids 12
                        reset
 ``ring-sim-lock``,     full rate, half the packets of one      nothing moves from 1.0 us, both stages full,
 mixed length           flit, links open from reset             skids 12 and 13
 =====================  ======================================  ===============================================
-
-The runs are ``make -f tests/ring/ring.mk`` with each target, in Icarus 13.
-``ring-sim`` took 43 s for both runs, ``ring-sim-bad`` 8 s and
-``ring-sim-lock`` 17 s, with the three targets running side by side. The
-patch adds four flops in front of ``so_stop``, which gives the full-rate ring
-the round trip of the half-rate case. Over nine phases of bridge 1's core
-clock, from 0.05 to 0.95 ns after bridge 0's, the full-rate ring with
-nine-flit packets drained every time, as did the half-rate ring at five
-phases. The mixed-length ring locked every time, and the mixed-rate ring
-locked at five of the nine (0.05, 0.13, 0.75, 0.87 and 0.95 ns).
 
 The lock, as a directed test:
 
@@ -380,10 +418,10 @@ takes the last place and frees 8 entries, so the skid holds 9 and a trickle
 starts. Bridge 1 sends 4 flits in that drop, which do not complete its head
 packet, so its place stays taken, and bridge 0's skid stays at 12.
 
-Which rule fails
-^^^^^^^^^^^^^^^^
+Which rule failed
+^^^^^^^^^^^^^^^^^
 
-A skid that holds 11 flits or more while its sender is stopped stays stopped,
+Under the earlier rule, a skid that holds 11 flits or more while its sender is stopped stays stopped,
 since the request falls only below the stop level of 7 and a trickle needs at
 most 10 held. The skid drains only when its receive input moves a packet on,
 and in a full ring that needs the place that the skid's own sender would free.
@@ -406,7 +444,7 @@ each link carried about one packet every 90 to 100 cycles.
 Towards a fix
 ^^^^^^^^^^^^^
 
-The lock at mixed rates comes from the trickle. It may start only while the
+Under the earlier rule, the lock at mixed rates came from the trickle. It may start only while the
 skid holds at most 10, and the flits of the packet still arriving count as
 held. After a nine-flit departure the skid holds 9, one drop of 3 cycles lets
 in 4 flits, and the skid then holds 13, so no trickle follows and the sender
@@ -514,20 +552,21 @@ never produces, while no lock is missed for staleness. It counts places and
 not flits, and leaves out rate switches, resets and back-pressure from the
 ejection queues.
 
-A fix along rule 3 changes:
+The RTL now follows rule 3. It changed:
 
 * the transmit stage, which reads ``si_stop`` only ahead of a head, never stops
-  inside a packet, and counts its heads over a round trip;
-* the skid, whose stop level and trickle give way to a count of places (heads
+  inside a packet, and keeps the head window of 11 cycles with a steady low of
+  6 cycles;
+* the skid, whose stop level and trickle gave way to a count of places (heads
   captured, less places returned from the core side through a Gray-coded
-  counter) and the two-level stop;
-* the capture stage, which drops headless flits outside a packet, so that a
-  far transmitter reset's pad flits cannot take room that no place covers;
-* the interface rules on stop (after the stop rises, the rest of the current
-  packet still comes), the seam link model, the bench's far link and its
-  checks, and the one-flit rates.
-
-That is a change of the seam protocol on both dies. It is not in this RTL.
+  counter) and the stop with its pulse;
+* the capture stage, which frames by length and drops flits outside a packet,
+  so that a far transmitter reset's pad flits cannot take room that no place
+  covers;
+* the top's receive inputs, which raise ``rxf_done`` from a register one cycle
+  after taking a packet's last flit;
+* the interface rules on stop (:doc:`interface`), the seam link model, the
+  bench's far link and its checks, and the one-flit rates.
 
 Rule 3 at register level
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -541,24 +580,25 @@ bridges are as there.
 * The transmit stage reads the synchronized stop only before a head and then
   sends the rest of the packet as the stage supplies it.
 * A place is taken when the captured head is counted, at the next ``rx_clk``
-  edge, and the top returns it at the edge that takes the packet's last flit,
-  from the FIFO register or from the hold register. The return passes a
-  counter and a two-flop synchronizer, so the request sees it 2 or 3
-  ``rx_clk`` cycles later.
+  edge, and the top returns it after the edge that takes the packet's last
+  flit, from the FIFO register or from the hold register. The return passes
+  the top's ``rxf_done`` register, the counter, a two-flop synchronizer and
+  the register of the last value seen, as in the RTL.
 * The stop request is low with at most 2 places counted and high with 4. With
   3 it drops for a pulse of 2 cycles once it has been high for 11 cycles, and
   then stays high at least 11 cycles more.
 * The sender may start a head with its synchronized stop low if no head went
   out in its last 11 transmit cycles, or if one did and the stop has been low
-  for more than 2 cycles.
+  for 6 cycles.
 
 The numbers come from the stop path. After a head's launch the count and the
 request take 1 cycle, our synchronizer, ``so_stop`` and the far capture 4 of
 the receiver's cycles, and the far synchronizer 2, so the sender decides blind
 5 times at equal full rates, 7 with both synchronizers late, and 11 with the
 receiver at half rate, whose 4 cycles are 8 of the sender's. A pulse of 2
-cycles is the shortest that a half-rate receiver always samples, and the
-sender sees it for 2 cycles at most at any rate. The model shows the window to
+cycles is the shortest that a half-rate receiver always samples. In this model
+a synchronizer is late or on time for the whole run, so a pulse is shifted but
+never widened; the seam link model widens it (see above). The model shows the window to
 be exact: 7 passes at full rate and 6 fails, and with one bridge at half rate
 11 passes and 10 fails. A register added anywhere in that path in RTL adds the
 same to the window and to the high time.
@@ -595,20 +635,28 @@ model leaves out starts from an empty ring, rate switches and resets during
 traffic, pad flits and dropped headless flits, clock drift, and rings of more
 than two bridges. A synchronizer's lateness is fixed for the run, the return
 counter is binary and always read whole, and the ejection queue always has
-room. It does not measure throughput. The RTL, the bench's far link and the
-full-rate bench goal with the place count in the loop are still to come.
+room. It does not measure throughput; the bench does, and keeps the full-rate
+goal with the place count in the loop (1000 flits per 1000 cycles).
 
 What is left out
 ^^^^^^^^^^^^^^^^
 
-Neither check covers rings of more than two bridges, rate switches or resets
-during traffic, or drift between the core clocks beyond one bench run with
-bridge 1's clock 0.2% slow. The model starts from the case and not from reset.
-It has no injection, no starvation rule and no limit on the ejection queue,
-gives the asynchronous FIFO room without its pointer synchronizers, and lets
-only the waiting heads have one flit. Its stop path lets one flit more in than
-the RTL, with largest skids of 14 and 18 against 13 and 17 in the bench. The
-bench uses one routing set-up, on channel 0 and mesh port 0 only.
+For the rule in the RTL, the models and the ring simulation leave out:
+
+* rate switches and resets during ring traffic; the seam link model checks
+  each pair of rates without rate switches, since with them it does not
+  finish, so a steady low of 6 cycles across a rate switch rests on the count
+  of edges above and not on a finished check;
+* metastability beyond a change taken at its edge or the next one;
+* rings of more than two bridges, apart from four ring runs with three;
+* in ``escape_ring_pulse.m``, starts from reset and clock drift, which the
+  ring simulation covers with six seeds at 0.2%;
+* in the ring bench, other routing set-ups than channel 0 and mesh port 0.
+
+The lock models of the earlier rule (``escape_ring_lock.m`` and
+``escape_ring_rx.m``) start from the case and not from reset, have no
+injection, no starvation rule and no limit on the ejection queue, and give the
+asynchronous FIFO room without its pointer synchronizers.
 
 Results
 -------

@@ -178,8 +178,10 @@ per cycle at full rate.
 
 One-flit packets hold a place for about six cycles (grant, write, read, and the
 registered count), so a stage passes about three through packets or two
-entering packets per six cycles, that is about 0.5 and 0.33 flit per cycle. The
-testbench measures these rates.
+entering packets per six cycles, that is about 0.5 and 0.33 flit per cycle.
+Across the seam the stop rule caps them lower, at two heads in any 11 transmit
+cycles (see *Stop*), which the testbench measures as 166 flits per 1000 cycles
+for both.
 
 Entering and turning heads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,9 +294,11 @@ so the free place moves upstream and the ring drains. The rules come from the
 place model, and the register-level model and the ring simulation check them
 (see :doc:`models`).
 
-The cost is the rate of one-flit packets into a loaded receive path: at most
-two heads in 11 cycles. Nine-flit streams keep one flit per cycle, with a head
-every 9 cycles.
+The cost is the rate of one-flit packets across the seam: at most two heads
+in any 11 transmit cycles, whatever the stop, since the sender cannot tell how
+many places are free. The bench measures two heads every 12 cycles, 166 flits
+per 1000 cycles. Nine-flit streams keep one flit per cycle, with a head every
+9 cycles.
 
 Escape-ring stage and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

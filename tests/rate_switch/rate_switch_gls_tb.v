@@ -203,16 +203,12 @@ module rate_switch_gls_tb;
     assign rxf_pop = rxf_valid & pop_enable;
 
     // A place goes back to the far transmitter with each packet's last flit.
+    // The count moves with the other core-side inputs, after the register edge.
     reg  [3:0]  rx_remaining = 4'd0;
+    reg         popped = 1'b0;
+    reg         popped_long = 1'b0;
 
     assign rxf_done = rxf_pop & ((rx_remaining == 4'd0) ? ~rxf_flit[10] : (rx_remaining == 4'd1));
-
-    always @(posedge core_clk) begin
-        if (rxf_reset === 1'b1)
-            rx_remaining <= 4'd0;
-        else if (rxf_pop === 1'b1)
-            rx_remaining <= (rx_remaining == 4'd0) ? (rxf_flit[10] ? 4'd8 : 4'd0) : rx_remaining - 4'd1;
-    end
 
     always @(posedge core_clk) begin
         if (core_latency > 0.0) begin
@@ -230,9 +226,15 @@ module rate_switch_gls_tb;
                 end
             end
             if (rxf_reset !== 1'b0 && traffic_on) fail("rxf_reset high under traffic");
+            popped = rxf_valid === 1'b1 && rxf_pop === 1'b1;
+            popped_long = rxf_flit[10];
 
             // drive after the register edge
             #(core_latency > 0.1 ? 0.35 : core_latency + 0.25);
+            if (rxf_reset === 1'b1)
+                rx_remaining = 4'd0;
+            else if (popped)
+                rx_remaining = (rx_remaining == 4'd0) ? (popped_long ? 4'd8 : 4'd0) : rx_remaining - 4'd1;
             pop_enable = ($random & 7) != 0;
             txf_valid = 1'b0;
             txf_flit = 66'd0;
