@@ -19,13 +19,14 @@ const
   -- the receiver at half rate, whose 4 cycles are 8 of ours. A head stays in
   -- the window for 11 cycles, and a request stays high 11 cycles before a
   -- pulse, by when every head sent on the old level is counted. A pulse of 2
-  -- cycles is the shortest that a half-rate receiver always samples, and the
-  -- sender sees it for 2 cycles at any rate, so a third low cycle is the
-  -- steady level.
+  -- cycles is the shortest that a half-rate receiver always samples. Here each
+  -- synchronizer is late or not for the whole run, so a pulse is shifted but
+  -- never widened; the seam link model widens it at coincident edges, and the
+  -- steady level takes 6 low cycles as in the RTL.
   HIGH_CYCLES: 11;
   PULSE_CYCLES: 2;
   WINDOW: 11;
-  PULSE_SEEN: 2;
+  PULSE_SEEN: 5;
 
   -- the return counter is Gray coded in the RTL and kept in binary here
   RETURN_MOD: 8;
@@ -83,6 +84,7 @@ type
     return_sample: return_t;
     return_sync1: return_t;
     return_sync2: return_t;
+    return_seen: return_t;
     stop_request: boolean;
     high_count: 0..HIGH_CYCLES;
     pulse_count: 0..PULSE_CYCLES-1;
@@ -294,11 +296,14 @@ begin
         node[k].skid := old[k].skid + (push ? 1 : 0) - (pop ? 1 : 0);
         node[k].fifo := node[k].fifo + ((pop | bypass) ? 1 : 0);
 
-        -- returned places through the two-flop synchronizer; a late one takes a change one cycle after it
+        -- Returned places: the top's rxf_done register and then the counter,
+        -- both on core_clk, and a two-flop synchronizer whose first flop, if
+        -- not late, takes the counter's change in the same step.
         node[k].return_sample := old[k].returned;
         node[k].return_sync1 := old[k].return_late ? old[k].return_sample : old[k].returned;
         node[k].return_sync2 := old[k].return_sync1;
-        returns := (old[k].return_sync1 + RETURN_MOD - old[k].return_sync2) % RETURN_MOD;
+        node[k].return_seen := old[k].return_sync2;
+        returns := (old[k].return_sync2 + RETURN_MOD - old[k].return_seen) % RETURN_MOD;
 
         -- place count
         taken := old[k].counted + ((old[k].capture & old[k].capture_head) ? 1 : 0);
@@ -400,6 +405,7 @@ begin
     node[k].return_sample := 0;
     node[k].return_sync1 := 0;
     node[k].return_sync2 := 0;
+    node[k].return_seen := 0;
     node[k].stop_request := true;
     node[k].high_count := ((k = j) ? due_j : due_n) ? HIGH_CYCLES : 1;
     node[k].pulse_count := 0;

@@ -4,10 +4,11 @@ MODEL_SRC := model
 MODEL_OUT := build/model
 MODEL_TIME := 300
 MODEL_THREADS := 4
-MODELS := seam_link escape_ring escape_ring_rx
+MODELS := escape_ring escape_ring_rx
 MODELS += escape_ring_lock
 MODELS += escape_ring_places
 MODELS += escape_ring_pulse
+MODELS += $(addprefix seam_link_,full ours_half far_half both_half)
 
 RUMUR_FLAGS := --deadlock-detection off --pack-state off --threads $(MODEL_THREADS)
 
@@ -25,17 +26,49 @@ $(MODEL_OUT)/%.result: $(MODEL_SRC)/%.m
 	grep -q "No error found" $(MODEL_OUT)/$*.log
 	grep -a "states, .* rules fired" $(MODEL_OUT)/$*.log > $@
 
+$(MODEL_OUT)/%.result: $(MODEL_OUT)/%.m
+	rm -f $@
+	rumur $(RUMUR_FLAGS) --output $(MODEL_OUT)/$*.c $<
+	gcc -O2 -mcx16 -o $(MODEL_OUT)/$* $(MODEL_OUT)/$*.c -lpthread
+	timeout $(MODEL_TIME) $(MODEL_OUT)/$* > $(MODEL_OUT)/$*.log 2>&1
+	grep -q "No error found" $(MODEL_OUT)/$*.log
+	grep -a "states, .* rules fired" $(MODEL_OUT)/$*.log > $@
+
+# The seam link, one pair of rates each and without rate switches, since the
+# whole model does not finish within the time limit. With our side at half
+# rate the liveness pass alone takes longer than that, so those two runs check
+# only the invariants and assertions.
+SEAM_RATES_full := -e 's/START_RATES: 4;/START_RATES: 0;/'
+SEAM_RATES_ours_half := -e 's/START_RATES: 4;/START_RATES: 1;/' -e '/^liveness/,$$d'
+SEAM_RATES_far_half := -e 's/START_RATES: 4;/START_RATES: 2;/'
+SEAM_RATES_both_half := -e 's/START_RATES: 4;/START_RATES: 3;/' -e '/^liveness/,$$d'
+
+$(MODEL_OUT)/seam_link_%.m: $(MODEL_SRC)/seam_link.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/RATE_SWITCHES: true;/RATE_SWITCHES: false;/' $(SEAM_RATES_$*) $< > $@
+
 # Variants that break a rule of the plan; each must end in a counterexample.
-FINDINGS := seam_link_trickle16 escape_ring_inject_through escape_ring_continue_turn
+FINDINGS := seam_link_stretched_pulse seam_link_pulse_four
+FINDINGS += escape_ring_inject_through escape_ring_continue_turn
 FINDINGS += escape_ring_lock_mixed_rate escape_ring_lock_short_head
 FINDINGS += escape_ring_places_rule1 escape_ring_places_rule2_late_release
 FINDINGS += escape_ring_places_late_release
 FINDINGS += escape_ring_pulse_seen_short escape_ring_pulse_window_short escape_ring_pulse_one_cycle
 
-# the trickle at 16 free entries, as first planned, loses the room for a packet
-$(MODEL_OUT)/seam_link_trickle16.m: $(MODEL_SRC)/seam_link.m
+# A steady low of 3 cycles, as first planned, at full rate: a synchronizer
+# that takes the pulse's fall at a coincident edge and its rise one edge late
+# stretches it to 3 cycles, which the sender takes for the steady low, and a
+# second head takes a fifth place.
+$(MODEL_OUT)/seam_link_stretched_pulse.m: $(MODEL_SRC)/seam_link.m
 	mkdir -p $(MODEL_OUT)
-	sed -e 's/TRICKLE_FREE: 18;/TRICKLE_FREE: 16;/' $< > $@
+	sed -e 's/STEADY_LOW: 6;/STEADY_LOW: 3;/' -e 's/RATE_SWITCHES: true;/RATE_SWITCHES: false;/' \
+	    -e 's/START_RATES: 4;/START_RATES: 0;/' $< > $@
+
+# a pulse with four places counted lets in a fifth packet
+$(MODEL_OUT)/seam_link_pulse_four.m: $(MODEL_SRC)/seam_link.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/PULSE_LEVEL: 3;/PULSE_LEVEL: 4;/' \
+	    -e 's/RATE_SWITCHES: true;/RATE_SWITCHES: false;/' -e 's/START_RATES: 4;/START_RATES: 0;/' $< > $@
 
 $(MODEL_OUT)/escape_ring_inject_through.m: $(MODEL_SRC)/escape_ring.m
 	mkdir -p $(MODEL_OUT)

@@ -1,20 +1,29 @@
 -- Seam link from our transmit stage to the far receive path, in 500 ps steps
 
 const
+  LONG: 9;
   SKID_DEPTH: 28;
-  STOP_LEVEL: 7;
-  TRICKLE_WAIT: 20;
-  TRICKLE_FREE: 18;
-  TRICKLE_DROP: 3;
-  -- the stop rule aims at 9 free entries, a trickle during our rate switch leaves 7
-  ROOM_KEPT: 9;
+  -- the FIFO's 8 entries and its output register
+  FIFO_SPACE: 9;
+  PLACES: 4;
+  PULSE_LEVEL: 3;
+  HIGH_CYCLES: 11;
+  WINDOW: 11;
+  STEADY_LOW: 6;
   PAUSE_STEPS: 8;
   SEQ: 2;
+  -- rates at the start: 0 both full, 1 ours half, 2 the far die's half, 3 both half, 4 any
+  START_RATES: 4;
+  RATE_SWITCHES: true;
 
 type
   seq_t: 0..SEQ-1;
   phase_t: 0..3;
   mode_t: enum { RUN, FORCE, DISABLE, PAUSE, RESTART };
+  left_t: 0..LONG-1;
+  age_t: 0..WINDOW;
+  low_t: 0..STEADY_LOW;
+  pending_t: 0..FIFO_SPACE;
 
   -- tx_clk of one die and its rate switch
   clock_t: record
@@ -29,25 +38,46 @@ var
   -- our side: tx_clk, transmit stage, si_stop capture and synchronizer
   our: clock_t;
   out_valid: boolean;
+  out_head: boolean;
+  out_long: boolean;
   out_seq: seq_t;
   next_seq: seq_t;
+  tx_left: left_t;
+  last_head: age_t;
+  previous_head: age_t;
+  low_cycles: low_t;
   si_capture: boolean;
   si_sync1: boolean;
   si_sync2: boolean;
 
-  -- far side: capture, skid, stop request, synchronizer and so_stop on its tx_clk
+  -- far receive path on our forwarded clock: capture, skid, place count, stop request
   far: clock_t;
   cap_valid: boolean;
+  cap_head: boolean;
+  cap_long: boolean;
   cap_seq: seq_t;
+  frame_left: left_t;
   skid: array [0..SKID_DEPTH-1] of seq_t;
   skid_count: 0..SKID_DEPTH;
+  counted: 0..PLACES+1;
   stop_req: boolean;
-  high_cycles: 0..TRICKLE_WAIT;
-  drop_cycles: 0..TRICKLE_DROP;
+  high_count: 0..HIGH_CYCLES;
+  pulse: boolean;
+  expect_seq: seq_t;
+
+  -- far core side: FIFO, the top, and returned places on their way to rx_clk
+  fifo: 0..FIFO_SPACE;
+  path_long: array [0..PLACES] of boolean;
+  path_packets: 0..PLACES+1;
+  front_taken: left_t;
+  returns_new: pending_t;
+  returns_sync1: pending_t;
+  returns_sync2: pending_t;
+
+  -- far tx_clk: synchronizer and so_stop
   stop_sync1: boolean;
   stop_sync2: boolean;
   so_stop: boolean;
-  expect_seq: seq_t;
 
 function period(c: clock_t): phase_t;
 begin
@@ -71,9 +101,30 @@ begin
   return running(c) & c.phase = period(c) / 2;
 end;
 
+-- A rising edge of core_clk, every second step. The transmit clock's edges
+-- are core edges, and the core runs on while the transmit clock pauses.
+function core_rises(c: clock_t): boolean;
+begin
+  if running(c) then
+    return c.phase % 2 = 1;
+  else
+    return c.count % 2 = (c.half ? 1 : 0);
+  endif;
+end;
+
 function incr(s: seq_t): seq_t;
 begin
   return (s + 1) % SEQ;
+end;
+
+function older(age: age_t): age_t;
+begin
+  if age < WINDOW then return age + 1; else return WINDOW; endif;
+end;
+
+function length(long: boolean): 1..LONG;
+begin
+  if long then return LONG; else return 1; endif;
 end;
 
 procedure advance(var c: clock_t; start: boolean; late: boolean);
@@ -156,12 +207,38 @@ begin
   undefine skid[skid_count];
 end;
 
--- at most one synchronizer sees its input change on its own edge in a step
-ruleset offer: boolean; room: boolean; sample_new: boolean; start: 0..2; late: boolean do
+-- The top takes the front flit of the FIFO register and, with a packet's
+-- last flit, returns its place. Once it has taken a head it takes the rest of
+-- the packet as the flits arrive.
+procedure take_flit(var returned: boolean);
+begin
+  fifo := fifo - 1;
+  if front_taken + 1 = length(path_long[0]) then
+    for p: 0..PLACES-1 do
+      if p + 1 < path_packets then
+        path_long[p] := path_long[p+1];
+      endif;
+    endfor;
+    path_packets := path_packets - 1;
+    undefine path_long[path_packets];
+    front_taken := 0;
+    returned := true;
+  else
+    front_taken := front_taken + 1;
+  endif;
+end;
+
+-- At most one of the stop synchronizers sees its input change on its own edge
+-- in a step. The return synchronizer has a choice of its own.
+ruleset offer: boolean; long: boolean; take: boolean; sample_new: boolean; core_new: boolean;
+        start: 0..2; late: boolean do
 rule "step"
-  (offer -> rises(our))
-  & (room -> falls(our))
+  (offer -> (rises(our) & tx_left = 0))
+  & (long -> (offer & tx_left = 0))
+  & (take -> (core_rises(far) & fifo > 0 & front_taken = 0))
   & (sample_new -> ((rises(our) & falls(far)) | (rises(far) & falls(our))))
+  & (core_new -> (core_rises(far) & fifo > 0 & falls(our)))
+  & (start != 0 -> RATE_SWITCHES)
   & (start = 1 -> our.mode = RUN)
   & (start = 2 -> far.mode = RUN)
   & (late -> ((our.mode = PAUSE & our.count = PAUSE_STEPS - 1 & !our.half)
@@ -173,9 +250,14 @@ var
   far_rise: boolean;
   far_fall: boolean;
   old_out_valid: boolean;
+  old_out_head: boolean;
+  old_out_long: boolean;
   old_out_seq: seq_t;
   old_cap_valid: boolean;
+  old_cap_head: boolean;
+  old_cap_long: boolean;
   old_cap_seq: seq_t;
+  old_fifo: 0..FIFO_SPACE;
   old_si_capture: boolean;
   old_si_sync1: boolean;
   old_si_sync2: boolean;
@@ -183,20 +265,33 @@ var
   old_stop_sync1: boolean;
   old_stop_sync2: boolean;
   old_so_stop: boolean;
-  level: boolean;
+  returned: boolean;
+  keep: boolean;
+  room: boolean;
+  written: boolean;
+  counted_next: 0..PLACES+1;
+  stop_seen: boolean;
+  low_now: low_t;
+  launch: boolean;
+  head: boolean;
 begin
   our_rise := rises(our);
   our_fall := falls(our);
   far_rise := rises(far);
   far_fall := falls(far);
   old_out_valid := out_valid;
+  old_out_head := out_head;
+  old_out_long := out_long;
   if out_valid then
     old_out_seq := out_seq;
   endif;
   old_cap_valid := cap_valid;
+  old_cap_head := cap_head;
+  old_cap_long := cap_long;
   if cap_valid then
     old_cap_seq := cap_seq;
   endif;
+  old_fifo := fifo;
   old_si_capture := si_capture;
   old_si_sync1 := si_sync1;
   old_si_sync2 := si_sync2;
@@ -205,51 +300,90 @@ begin
   old_stop_sync2 := stop_sync2;
   old_so_stop := so_stop;
 
+  -- far core_clk: the top
+  returned := false;
+  if take | (core_rises(far) & fifo > 0 & front_taken > 0) then
+    take_flit(returned);
+  endif;
+
   -- far receive side on the forwarded clock (our falling edge)
   if our_fall then
+    -- returned places through the two-flop synchronizer
+    counted_next := counted + ((old_cap_valid & old_cap_head) ? 1 : 0) - returns_sync2;
+    room := old_fifo < FIFO_SPACE;
+    returns_sync2 := returns_sync1;
+    returns_sync1 := returns_new + ((returned & core_new) ? 1 : 0);
+    returns_new := (returned & !core_new) ? 1 : 0;
+
+    -- capture framing
+    keep := old_cap_valid & (old_cap_head | frame_left > 0);
+    assert keep = old_cap_valid "flit outside a packet";
+    if keep then
+      if old_cap_head then
+        frame_left := old_cap_long ? LONG - 1 : 0;
+        assert path_packets <= PLACES "more packets in the receive path than places";
+        path_long[path_packets] := old_cap_long;
+        path_packets := path_packets + 1;
+      else
+        frame_left := frame_left - 1;
+      endif;
+    endif;
+
+    -- skid with bypass
+    written := false;
     if skid_count > 0 & room then
       deliver(skid[0]);
+      written := true;
       shift_skid();
-      if old_cap_valid then
+      if keep then
         skid[skid_count] := old_cap_seq;
         skid_count := skid_count + 1;
       endif;
-    elsif old_cap_valid then
+    elsif keep then
       if skid_count = 0 & room then
         deliver(old_cap_seq);
+        written := true;
       else
         assert skid_count < SKID_DEPTH "skid overflow";
         skid[skid_count] := old_cap_seq;
         skid_count := skid_count + 1;
       endif;
     endif;
+    if written then
+      assert fifo < FIFO_SPACE "FIFO overflow";
+      fifo := fifo + 1;
+    endif;
 
     cap_valid := old_out_valid;
+    cap_head := old_out_head;
+    cap_long := old_out_long;
     if old_out_valid then
       cap_seq := old_out_seq;
     else
       undefine cap_seq;
     endif;
 
-    -- stop request and trickle
-    level := skid_count >= STOP_LEVEL;
-    if drop_cycles > 0 then
+    -- stop request
+    counted := counted_next;
+    if counted_next <= PLACES - 2 then
       stop_req := false;
-      drop_cycles := drop_cycles - 1;
-      high_cycles := 0;
-    elsif !level then
+      high_count := 0;
+      pulse := false;
+    elsif counted_next = PULSE_LEVEL & (pulse | (old_stop_req & high_count = HIGH_CYCLES)) then
       stop_req := false;
-      high_cycles := 0;
-    elsif old_stop_req & high_cycles = TRICKLE_WAIT & SKID_DEPTH - skid_count >= TRICKLE_FREE then
-      stop_req := false;
-      drop_cycles := TRICKLE_DROP - 1;
-      high_cycles := 0;
+      high_count := 0;
+      pulse := !pulse;
     else
       stop_req := true;
-      if high_cycles < TRICKLE_WAIT then
-        high_cycles := high_cycles + 1;
+      pulse := false;
+      if !old_stop_req then
+        high_count := 1;
+      elsif high_count < HIGH_CYCLES then
+        high_count := high_count + 1;
       endif;
     endif;
+  else
+    returns_new := returns_new + (returned ? 1 : 0);
   endif;
 
   -- far tx_clk: synchronizer and so_stop flop
@@ -276,13 +410,42 @@ begin
       si_sync1 := old_si_capture;
     endif;
     si_sync2 := old_si_sync1;
-    if offer & !old_si_sync2 then
-      out_valid := true;
+
+    -- The stop is read only ahead of a head, and a second head within the
+    -- window needs a low that no pulse gives. A started packet goes out one
+    -- flit a cycle.
+    stop_seen := old_si_sync2;
+    if stop_seen then
+      low_now := 0;
+    elsif low_cycles < STEADY_LOW then
+      low_now := low_cycles + 1;
+    else
+      low_now := STEADY_LOW;
+    endif;
+    low_cycles := low_now;
+    head := offer & tx_left = 0
+            & !stop_seen & (last_head = WINDOW | (previous_head = WINDOW & low_now = STEADY_LOW));
+    launch := head | tx_left > 0;
+
+    out_valid := launch;
+    out_head := head;
+    out_long := head & long;
+    if launch then
       out_seq := next_seq;
       next_seq := incr(next_seq);
     else
-      out_valid := false;
       undefine out_seq;
+    endif;
+    if head then
+      tx_left := long ? LONG - 1 : 0;
+      previous_head := older(last_head);
+      last_head := 0;
+    else
+      if launch then
+        tx_left := tx_left - 1;
+      endif;
+      previous_head := older(previous_head);
+      last_head := older(last_head);
     endif;
   endif;
 
@@ -293,6 +456,7 @@ end;
 
 ruleset our_half: boolean; our_phase: phase_t; far_half: boolean; far_phase: phase_t do
 startstate "idle link"
+  assume START_RATES = 4 | (our_half ? 1 : 0) + (far_half ? 2 : 0) = START_RATES;
   our.half := our_half;
   our.phase := our_phase;
   our.mode := RUN;
@@ -310,27 +474,47 @@ startstate "idle link"
     far.phase := 0;
   endif;
   out_valid := false;
+  out_head := false;
+  out_long := false;
   undefine out_seq;
   next_seq := 0;
+  tx_left := 0;
+  last_head := WINDOW;
+  previous_head := WINDOW;
+  low_cycles := 0;
   si_capture := false;
   si_sync1 := false;
   si_sync2 := false;
   cap_valid := false;
+  cap_head := false;
+  cap_long := false;
   undefine cap_seq;
+  frame_left := 0;
   undefine skid;
   skid_count := 0;
+  counted := 0;
   stop_req := false;
-  high_cycles := 0;
-  drop_cycles := 0;
+  high_count := 0;
+  pulse := false;
+  expect_seq := 0;
+  fifo := 0;
+  undefine path_long;
+  path_packets := 0;
+  front_taken := 0;
+  returns_new := 0;
+  returns_sync1 := 0;
+  returns_sync2 := 0;
   stop_sync1 := false;
   stop_sync2 := false;
   so_stop := false;
-  expect_seq := 0;
 end;
 end;
 
-invariant "skid keeps room for a packet"
-  skid_count <= SKID_DEPTH - ROOM_KEPT;
+invariant "no more than 4 places counted"
+  counted <= PLACES;
+
+invariant "every packet in the receive path is counted"
+  path_packets + returns_new + returns_sync1 + returns_sync2 = counted;
 
 liveness "link drains and reopens"
-  skid_count = 0 & !stop_req & !so_stop & !si_sync2;
+  skid_count = 0 & fifo = 0 & counted = 0 & !stop_req & !so_stop & !si_sync2;
