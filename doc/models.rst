@@ -617,16 +617,14 @@ that the ring can always drain.
 =============================================  ==========  =====  ===============================
 Run                                            States      Time   Result
 =============================================  ==========  =====  ===============================
-``escape_ring_pulse`` (``make model``), full   1,930,364   50 s   no error
-nine-flit packets only, full rate              123,231     3 s    no error
-a sender half through its packet also          2,643,721   70 s   no error
-``HALF_BRIDGES: 1``                            7,140,021   183 s  no error
-``HALF_BRIDGES: 2``                            10,434,767  224 s  no error
-``escape_ring_pulse_seen_short``               290,366     4 s    a pulse carries two heads, 5
+``escape_ring_pulse`` (``make model``), full   2,079,171   44 s   no error
+``HALF_BRIDGES: 1``                            7,507,933   202 s  no error
+``HALF_BRIDGES: 2``                            11,059,074  238 s  no error
+``escape_ring_pulse_seen_short``               291,505     3 s    a pulse carries two heads, 5
                                                                   places counted
-``escape_ring_pulse_window_short``             2,649,134   20 s   a third head on the steady
+``escape_ring_pulse_window_short``             2,590,675   18 s   a third head on the steady
                                                                   level, 5 places counted
-``escape_ring_pulse_one_cycle``                3,817,682   90 s   ``ring drains`` violated
+``escape_ring_pulse_one_cycle``                3,985,130   98 s   ``ring drains`` violated
 =============================================  ==========  =====  ===============================
 
 The half-rate runs come near the 300 s limit, so only the full-rate run is in
@@ -662,20 +660,42 @@ Results
 -------
 
 The last ``make model`` run, on 4 threads while layout jobs shared the machine
-(6 minutes):
+(about 12 minutes), and the findings of ``make model-findings`` from the same
+files:
 
-=======================  =========  ============  ======  ==================
-Model                    States     Rules fired   Time    Result
-=======================  =========  ============  ======  ==================
-``seam_link``            2,593,574  6,181,220     114 s   no error
-``escape_ring``          935,392    2,104,812     61 s    no error
-``escape_ring_rx``       293,882    1,764,984     54 s    no error
-``escape_ring_lock``     5,220      5,220         <1 s    no error
-``escape_ring_places``   6,365,248  32,942,896    87 s    no error
-=======================  =========  ============  ======  ==================
+==========================  ==========  ============  ======  ==================
+Model                       States      Rules fired   Time    Result
+==========================  ==========  ============  ======  ==================
+``seam_link_full``          599,032     2,561,388     103 s   no error
+``seam_link_ours_half``     2,857,916   6,298,674     48 s    no error (no
+                                                              liveness)
+``seam_link_far_half``      800,651     2,296,764     152 s   no error
+``seam_link_both_half``     5,961,364   14,329,882    85 s    no error (no
+                                                              liveness)
+``escape_ring``             935,392     2,104,812     63 s    no error
+``escape_ring_rx``          293,882     1,764,984     59 s    no error
+``escape_ring_lock``        5,220       5,220         <1 s    no error
+``escape_ring_places``      6,365,248   32,942,896    87 s    no error
+``escape_ring_pulse``       2,079,171   2,079,171     44 s    no error
+==========================  ==========  ============  ======  ==================
 
-``escape_ring_pulse`` joined ``make model`` after that run (1,930,364 states,
-43 to 50 s in its own runs).
+=========================================  ==========  ======  =============================================
+Finding                                    States      Time    Error
+=========================================  ==========  ======  =============================================
+``seam_link_stretched_pulse``              368,633     6 s     no more than 4 places counted
+``seam_link_pulse_four``                   312,251     5 s     no more than 4 places counted
+``escape_ring_inject_through``             973,587     64 s    ``ring drains`` violated
+``escape_ring_continue_turn``              830,750     53 s    ``ring drains`` violated
+``escape_ring_lock_mixed_rate``            65,376      3 s     ``ring drains`` violated
+``escape_ring_lock_short_head``            22,301      1 s     ``ring drains`` violated
+``escape_ring_places_rule1``               5,550,313   86 s    ``ring drains`` violated
+``escape_ring_places_rule2_late_release``  2,396,160   36 s    ``ring drains`` violated
+``escape_ring_places_late_release``        10,269,760  183 s   ``ring drains`` violated
+``escape_ring_pulse_seen_short``           291,505     3 s     receive path within its places
+``escape_ring_pulse_window_short``         2,590,675   18 s    receive path within its places
+``escape_ring_pulse_one_cycle``            3,985,130   98 s    ``ring drains`` violated
+=========================================  ==========  ======  =============================================
 
+A finding stops at its first error, so its state count varies between runs.
 Most of the seam link's time is rumur's single-threaded liveness pass, which
 varies from run to run. On a busy machine it can come near the 300 s limit.

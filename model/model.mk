@@ -120,7 +120,7 @@ $(MODEL_OUT)/escape_ring_places_late_release.m: $(MODEL_SRC)/escape_ring_places.
 # heads on one pulse, and the receive path counts five places.
 $(MODEL_OUT)/escape_ring_pulse_seen_short.m: $(MODEL_SRC)/escape_ring_pulse.m
 	mkdir -p $(MODEL_OUT)
-	sed -e 's/PULSE_SEEN: 2;/PULSE_SEEN: 1;/' $< > $@
+	sed -e 's/PULSE_SEEN: 5;/PULSE_SEEN: 1;/' $< > $@
 
 # With one bridge at half rate a window of 10 cycles lets a third head out on
 # the steady low before the stop that counts the first reaches the sender.
