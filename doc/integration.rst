@@ -5,9 +5,13 @@ This page is for the team that places ``blansko_er`` in the chip. It gives
 the block's outline, pins, supply, clocks, port timing, the sequences that
 software follows, test access and what is still open. Ports and registers are
 defined in the *Blansko-ER interface* and behaviour in the *Blansko-ER
-specification*. Figures of both levels come from the release build: run c12
-(the partition) and runs t20 and t21 (the top's build and its sign-off), on
-the flow of commit ``332a9de``. Figures
+specification*. Figures of both levels come from the build of release 1.1:
+run c12 (the partition) and runs t20 and t21 (the top's build and its
+sign-off), on the flow of commit ``332a9de``. That design has the escape
+ring's lock. The current RTL fixes it with the stop counted in places, which
+adds the partition pin ``rxf_done`` and changes the seam's stop rules; the
+pins, the seam rules and the open items below are those of the current RTL,
+whose layout (runs c14 and t23) is not signed off at the top. Figures
 marked *estimate* rest on the SRAM's typical-only model (see *Estimates*
 below).
 
@@ -131,12 +135,13 @@ north  M5     28.81 to 52.19     ``si_data[0:31]``, ``si_valid``, ``si_head``, `
 south  M5     1.26 to 22.52      ``txf_flit[0:65]``, ``txf_valid``, ``esc_free[0:1]``
 south  M5     22.81 to 31.16     ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``,
                                  ``scan_en``, ``scan_in[0:11]``, ``scan_out[0:11]``
-south  M5     31.50 to 52.76     ``rxf_valid``, ``rxf_reset``, ``rxf_pop``, ``rxf_flit[0:65]``
+south  M5     31.45 to 52.76     ``rxf_valid``, ``rxf_reset``, ``rxf_pop``, ``rxf_done``,
+                                 ``rxf_flit[0:65]``
 west   M4     11.10 to 16.96     ``ring_clk``, ``ring_rst_n``, ``ring_in[0:7]``
 east   M4     12.40 to 16.96     ``ring_out[0:7]``
 =====  =====  =================  ================================================================
 
-The partition has 139 pins on the north edge, 167 on the south, 10 on the
+The partition has 139 pins on the north edge, 168 on the south, 10 on the
 west and 8 on the east.
 
 Every top port has a port buffer. Each seam port but ``rx_clkN`` reaches
@@ -267,10 +272,14 @@ top's pins (t21), and +30.4 ps of setup (half rate, FF) and +30.1 ps of hold
 (shift, FF) at the partition's pins (c12).
 
 The far die must capture ``soN_*`` on the rising edge of ``tx_clkN`` at its
-pins and stop sending while it sees ``soN_stop`` high. Flits in flight are
-taken, up to 12 after our receive path raises its stop. After ``siN_stop``
-rises at our pins, our flits may still leave for one ``rx_clkN`` cycle and
-three ``tx_clkN`` cycles. During a rate switch ``tx_clkN`` pauses for up to
+pins and keep the stop rules of the *Blansko-ER interface* page: packets cross
+whole, the stop is read only ahead of a head, a head starts only on a low stop,
+and a second head within 11 cycles only after 6 low cycles. We count each
+receive path in four places of one maximum packet and hold ``soN_stop`` low
+with two or more free, high with none, and with one free give a 2-cycle pulse
+after 11 cycles high. After ``siN_stop`` rises at our pins, the rest of a
+started packet still leaves (up to 8 flits; the bench saw at most 11 flits in
+all, heads sent before the stop reached our transmitter included). During a rate switch ``tx_clkN`` pauses for up to
 5.5 ns, with ``soN_stop`` high around the pause, and no phase is shorter than
 500 ps. In ``test_mode`` ``tx_clkN`` is held low.
 
@@ -383,16 +392,16 @@ Open items
 ================================  =========================================================================
 Item                              State
 ================================  =========================================================================
-escape ring with receive paths    A ring of two bridges of this RTL locks: at full rate when a one-flit
-                                  through packet takes the last free place, and with nine-flit packets
-                                  when one bridge runs at half rate (``make ring-sim-lock``; the models
-                                  find both). A fix has to count a receive path's room in places of the
-                                  ring, send packets whole across the seam and let the stop offer the
-                                  last free place, which changes the seam protocol on both dies and cuts
-                                  the one-flit rates across the seam to about 180 per 1000 cycles. It is
-                                  not in this design. The *Protocol models* page gives the cases and the
-                                  rules that the place model found to drain and to lock.
-mutant 105 of the top             It survives the sign-off run, whose own proof times out. ``make
+top setup                         The routed top of this RTL misses setup by 54.0 ps at SS (t23), and
+                                  flat timing by 50.8 ps, on paths from the partitions' receive-path
+                                  outputs through the arbiters to the queues. See the run record
+                                  ``runs/c14_t23_place_rule.rst``. Release 1.1 met it.
+escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
+                                  Rings of two bridges drain at full, half and mixed rates, with mixed
+                                  lengths and with one clock 0.2% slow. Not covered: rate switches and
+                                  resets during ring traffic, and rings of more than three bridges.
+                                  One-flit streams across the seam run at 166 flits per 1000 cycles.
+mutant 103 of the top             It survives the sign-off run, whose own proof times out. ``make
                                   mutant-proof`` proves that it changes no output of its module.
 repeatability                     Builds repeat at the flow's pinned thread count since commit
                                   ``8863c47`` put lists of database handles in name order. Three builds

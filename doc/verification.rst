@@ -83,8 +83,8 @@ Run                What it checks
 Results
 -------
 
-From ``signoff run signoff/blansko_er.toml --only lock,design,bench`` on
-commit ``9fce33b`` (later runs are in the runs table):
+From the partition's sign-off run in c14 (commit ``34a11ee``; the bench runs
+on the RTL of that commit, the same in every run of the place rule):
 
 ===================================  ======  ================================
 Figure                               Value   Bound
@@ -93,10 +93,16 @@ Figure                               Value   Bound
 ``bench_half_rate_permille``         500     at least 499 (specification)
 ``bench_head_latency_cycles``        10      12 (11 plus one of phase)
 ``bench_entering_wait_cycles``       107     144, derived from the wait bound
-``bench_through_single_permille``    750     none
-``bench_entering_single_permille``   500     none
-``bench_far_flits_after_stop``       3       none
+``bench_through_single_permille``    166     none; two heads in 12 cycles
+``bench_entering_single_permille``   166     none; two heads in 12 cycles
+``bench_far_flits_after_stop``       11      none
 ===================================  ======  ================================
+
+The one-flit figures were 750 and 500 under the earlier stop rule, before the
+seam sender's head window. ``bench_far_flits_after_stop`` counts the flits
+that our transmitter sends after ``siN_stop`` rises at the pins, the rest of a
+started packet and heads sent before the stop reached it; it was 3 under the
+earlier rule, which stopped inside a packet.
 
 The first mutant run caught the required share with four survivors, each
 answered by a stronger check. The latest run caught 30 of 30 mutants and 19 of
@@ -155,7 +161,7 @@ insertion and skew over both levels against the plan; ``make
 layout-figures`` gives outlines, utilization and the SLVT share. Each fails
 on its case in ``tests/cases`` (``make test-reports``).
 
-``make mutant-proof`` proves the top's surviving mutant 105 equal to the RTL
+``make mutant-proof`` proves the top's surviving mutant 103 (105 before ``rxf_done`` moved the draw) equal to the RTL
 at module level and fails on its stuck-at-1 twin.
 
 Gate-level simulation, coverage and equivalence are run by ``signoff`` on

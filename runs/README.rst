@@ -461,6 +461,28 @@ standard-cell area without taps and fill.
      - SIGNOFF PASS, 27 and 29 checks; databases, DEFs and netlists the same as c12's and t20's
      - 21,932 and 43,292 cells
      - :doc:`t19_t22_repeatable_build`
+   * - c14
+     - er_channel
+     - ``2f97f33``, a clone with an empty ``build/``; signed off again on ``34a11ee``
+     - sign-off
+     - +7.4 / +7.4 / +4153 at sign-off
+     - 0 / 0
+     - +11.1 ps (shift, FF)
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - 22,265 cells
+     - :doc:`c14_t23_place_rule`
+   * - t23
+     - blansko_er
+     - ``34a11ee``, the clone of c14
+     - sign-off
+     - -54.0 / -54.0 / met at sign-off; -158.3 at global route after repair
+     - -3,978 at the routed ECO
+     - +12.3 ps flat (FF)
+     - 2 (M4)
+     - SIGNOFF FAIL on ``slack``; the other checks pass
+     - 44,331 cells
+     - :doc:`c14_t23_place_rule`
 
 Function runs
 -------------
@@ -503,6 +525,21 @@ Function runs
      - ``signoff run signoff/blansko_er.toml --only lock,design,bench,mutants`` under signoff 1.6d
      - PASS; mutant 105 survives again
      - :doc:`t19_t22_repeatable_build`
+   * - m05
+     - ``8459bce``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` at both levels, the place rule
+     - PASS; top 30 of 30 and 19 of 20 (survivor 103), partition 30 of 30 and 20 of 20
+     - :doc:`c14_t23_place_rule`
+   * - w01
+     - ``3eeb396``
+     - ``make ring-sim ring-sim-drift ring-sim-lock ring-sim-bad``
+     - 11 runs drain; the earlier rule locks twice; 5 broken variants caught
+     - :doc:`c14_t23_place_rule`
+   * - p02
+     - ``130caa1``
+     - ``make model`` and ``make model-findings`` under the place rule
+     - no error in 9 models; 12 counterexamples
+     - :doc:`c14_t23_place_rule`
    * - p01
      - ``e859314`` and later
      - ``make model`` on the seam link
