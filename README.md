@@ -30,7 +30,11 @@ half rate (t23, 68 endpoints), on paths from the partitions' `rxf_reset`, `rxf_f
 `esc_free` through the arbiters to the injection and ejection queues, after a
 placement in which global routing detoured such nets around the full band
 between the partitions and the SRAMs. Every other check of the top's sign-off
-passes. The record is
+passes. Our own scripts on the same clone pass: the shift simulation through
+every chain of both final netlists, the reset simulation, the gate-level rate
+switch, the outlines, utilization and SLVT share, and the floorplan and scan
+checks of both levels, each with its failing case; flat timing reports setup
+-50.8 ps at SS. The record is
 [runs/c14_t23_place_rule.rst](runs/c14_t23_place_rule.rst).
 
 The last signed-off build is release 1.1 (commit `332a9de`, runs c13 and t22,
