@@ -43,7 +43,8 @@ throughout. The cases ``tests/cases/regs_valid_in_shift.patch``,
 ``rate_restart_short.patch``, ``rx_scan_clock_inverted.patch``,
 ``tx_clock_forwarded_uninverted.patch``, ``rx_reset_sync_input_stuck1.patch``,
 ``core_rx_reset_sync_input_stuck1.patch`` and ``rate_reset_long_stuck0.patch``
-each make a run fail.
+each make a run fail; all seven did again on the bench of the place rule
+(commit ``942c5e4``, ``signoff run --only design,bench`` on a patched clone).
 
 Runs
 ----

@@ -109,8 +109,8 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed in a clean clone with an empty HOME in 550 s on
-commit `98cb750`; later commits change this README only.
+minutes. `.ci/run` passed in a clean clone with an empty HOME in 600 s on
+commit `942c5e4`; later commits change documents only.
 
 ## Release 1.1
 
