@@ -120,9 +120,10 @@ repair at global route starts at ``u_ch3/rxf_reset`` (425 ps after the clock
 at the pin, as in t22's view) and loses about 180 ps in wire: global routing
 took that net from the partition's pin at x 213 um down to a repeater at
 (175.5, 1.4) um by the die's south edge and back up to the receive-input
-logic at x 108 um, around the band between the partitions and the SRAMs,
-which was full. In t22 the same net ran straight along the band with one
-buffer. The other paths go the same way: the arbitration sits at the
+logic at x 108 um, out of the band between the partitions and the SRAMs.
+Global routing ended with 2 edges over on M4, so congestion in the band is the
+likely reason, but we have not read the congestion map. In t22 the same net
+ran straight along the band with one buffer. The other failing paths share the layout: the arbitration sits at the
 middle of the die (flops of the arbiters at x 100 um), 100 um from the third
 partition's pins and 80 um from the third injection queue.
 
@@ -132,6 +133,12 @@ slower). The netlist of the top changed by four registers and four nets. What
 changed is the placement, and with it the routing of the band. A run of
 global routing with ``-critical_nets_percentage 10`` on t23's clock-tree
 database gave the same worst path, so that option is not the answer.
+
+Excerpts: ``runs/excerpts/t23_signoff_slack.txt``, ``t23_eco_summary.txt``,
+``t23_flat_timing.txt`` and ``t23_rxf_reset_path.txt`` (the net's buffers and
+the worst path after the repair at global route, read from the stage's
+database by a session of our own). The placement is
+``doc/images/blansko_er_place_t23.png``.
 
 What is not done: the top's sign-off on t23 fails on slack. Its make stopped
 there, and the own scripts that follow it in ``make signoff`` were run with

@@ -28,8 +28,10 @@ error. The partition built from that RTL passes the `signoff` command (c14,
 27 checks). The top does not: its sign-off setup is -54.0 ps at SS in full and
 half rate (t23, 68 endpoints), on paths from the partitions' `rxf_reset`, `rxf_flit` and
 `esc_free` through the arbiters to the injection and ejection queues, after a
-placement in which global routing detoured such nets around the full band
-between the partitions and the SRAMs. Every other check of the top's sign-off
+placement in which global routing detoured at least one such net from the
+band between the partitions and the SRAMs to the die's south edge and back;
+why it left the band (congestion is the likely cause, 2 edges over at global
+route) is not yet shown. Every other check of the top's sign-off
 passes. Our own scripts on the same clone pass: the shift simulation through
 every chain of both final netlists, the reset simulation, the gate-level rate
 switch, the outlines, utilization and SLVT share, and the floorplan and scan
