@@ -121,8 +121,9 @@ at the pin, as in t22's view) and loses about 180 ps in wire: global routing
 took that net from the partition's pin at x 213 um down to a repeater at
 (175.5, 1.4) um by the die's south edge and back up to the receive-input
 logic at x 108 um, out of the band between the partitions and the SRAMs.
-Global routing ended with 2 edges over on M4, so congestion in the band is the
-likely reason, but we have not read the congestion map. In t22 the same net
+Global routing ended with 2 edges over on M4, but both lie at the west edge by
+the pass-through inputs (x 6.8 to 7.4 um), not on this net's way, so why the
+router left the band is not known yet. In t22 the same net
 ran straight along the band with one buffer. The other failing paths share the layout: the arbitration sits at the
 middle of the die (flops of the arbiters at x 100 um), 100 um from the third
 partition's pins and 80 um from the third injection queue.

@@ -30,8 +30,7 @@ half rate (t23, 68 endpoints), on paths from the partitions' `rxf_reset`, `rxf_f
 `esc_free` through the arbiters to the injection and ejection queues, after a
 placement in which global routing detoured at least one such net from the
 band between the partitions and the SRAMs to the die's south edge and back;
-why it left the band (congestion is the likely cause, 2 edges over at global
-route) is not yet shown. Every other check of the top's sign-off
+why it left the band is not known yet. Every other check of the top's sign-off
 passes. Our own scripts on the same clone pass: the shift simulation through
 every chain of both final netlists, the reset simulation, the gate-level rate
 switch, the outlines, utilization and SLVT share, and the floorplan and scan
