@@ -162,7 +162,8 @@ if {$channel_mode eq "shift"} {
     # core side, against the mean arrival of core_clk
     set core [at_mean_arrival core_clk]
 
-    # rxf_pop comes from the top's grant logic late in the cycle
+    # rxf_pop is rxf_valid gated by the top's hold and completion registers,
+    # so it follows rxf_valid across the band; 65% leaves room for that wire
     set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports rxf_pop]
     set_input_delay {*}$core -min 0 [get_ports rxf_pop]
 
@@ -174,8 +175,11 @@ if {$channel_mode eq "shift"} {
     set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {txf_flit* txf_valid}]
     set_input_delay {*}$core -min 0 [get_ports {txf_flit* txf_valid}]
 
-    # the receive FIFO's outputs feed routing and grant at the top
-    set_output_delay {*}$core -max [expr {0.70 * $core_period}] [get_ports {rxf_flit* rxf_valid rxf_reset}]
+    # The receive FIFO's outputs feed route lookup, arbitration and the
+    # queues' state at the top in one cycle, across the band. At 70% the top
+    # missed setup by 54 ps on paths from rxf_flit (run t23), with about 235 ps used
+    # here from the FIFO register to the pin at SS (c14); at 80% we keep 170 ps.
+    set_output_delay {*}$core -max [expr {0.80 * $core_period}] [get_ports {rxf_flit* rxf_valid rxf_reset}]
     set_output_delay {*}$core -min 0 [get_ports {rxf_flit* rxf_valid rxf_reset}]
 
     # esc_free feeds the bubble test at the top

@@ -44,13 +44,14 @@ output_ns = [0.1, -0.1]
 against = "pin"
 load_ff = 10.0
 
-# routing and grant at the top follow rxf_flit
+# route lookup, arbitration and the queues' state at the top follow rxf_flit
+# in the same cycle (80%, since 70% left the top 54 ps short in run t23)
 [[timing.port]]
 name = ["rxf_flit*", "rxf_valid", "rxf_reset"]
 modes = ["full", "half"]
-output_pct = [0, 70]
+output_pct = [0, 80]
 
-# the top's grant decides rxf_pop late in the cycle
+# rxf_pop follows rxf_valid through the top's receive input, across the band
 [[timing.port]]
 name = ["rxf_pop"]
 modes = ["full", "half"]
