@@ -43,27 +43,35 @@ SHIFT_HOLD_MARGIN_blansko_er ?= 40
 # detailed routing keeps its own thread count, whatever NUM_THREADS says
 ROUTE_THREADS := 8
 
-# The top's last setup misses are mended on the routed database: cells on
+# The last setup misses are mended on the routed database: cells on
 # failing paths take their SLVT twin, which has the same footprint and pins,
 # so the routing stays (flow/eco.tcl). Run t05 missed by 11.9 ps on paths from
 # the partitions into the crossbar. The partition was signed off without it
-# (c05) and goes from routing to fill.
-ECO_LEVELS := blansko_er
+# up to c14, and then its routing left one net of 37 loads (the transmit
+# stage's read select, behind a BUFx5) at 357 ps of slew at SS against the
+# cells' 320 (the layout of commit aa9dbe8), so it takes both ECO stages too.
+ECO_LEVELS := er_channel blansko_er
 
 # the top's own clock pins on the built tree, ahead of a full-rate hold repair
 CTS_TOP_SCRIPT_blansko_er := $(FLOW_DIR)/cts_top.tcl
-ECO_SETUP_MARGIN ?= 15
+# The partition's setup closes in the route stage; its ECO swaps cells on
+# failing paths only, since every swap adds to its SLVT share (23.7% after the
+# clock trees, against the limit of 25%).
+ECO_SETUP_MARGIN_er_channel ?= 0
+ECO_SETUP_MARGIN_blansko_er ?= 15
 ECO_ROUNDS ?= 5
 finish_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco_hold.odb,5_2_route.odb)
 # drivers of nets over this slew (ps) on the routed wires take their SLVT twin
 ECO_SLEW_LIMIT ?= 300
 # shift-mode hold on the routed database, with the nets it touches routed again
 ECO_HOLD_MODE ?= shift
-ECO_HOLD_MARGIN ?= 30
+# the partition keeps the margin of its shift hold repair on the tree
+ECO_HOLD_MARGIN_er_channel ?= 25
+ECO_HOLD_MARGIN_blansko_er ?= 30
 # nets still over ECO_SLEW_LIMIT at SS after the SLVT ECO get this buffer halfway
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_R
-eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
-eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
+eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) FORWARD_PORT_CELL=$(FORWARD_PORT_CELL) \
   REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY_$(1)) \

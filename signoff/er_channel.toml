@@ -109,13 +109,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into the 12 chains after placement"
 
 # The last flop of a chain drives its scan_out port, which is read only while
-# shifting; in the functional modes nothing samples it.
+# shifting; in the functional modes nothing samples it. Chain 11 ends on the
+# last ring_clk flop by place, which differs between layouts.
 [[crossing]]
 scheme = "other"
-from = ["u_skid.g_entry*.flit_q", "u_fifo.g_entry*.flit_q", "u_ring_node.request_data"]
+from = ["u_skid.g_entry*.flit_q", "u_fifo.g_entry*.flit_q", "u_ring_node.*"]
 to = ["scan_out"]
 modes = ["full", "half"]
-reason = "chain ends on receive-path and ring flops reach scan_out, which the tester reads only in shift mode"
+reason = "chain ends on receive-path and ring flops reach scan_out, which the tester reads only in shift mode; chain 11 ends on a ring node flop by place (request_data in c14, out_q in the layout of aa9dbe8)"
 
 # receive path into core_clk
 [[crossing]]
