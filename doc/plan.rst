@@ -773,6 +773,9 @@ channels                     12 um                   the widest channel the targ
 SRAM gap in a column         14 um, halo 2 um        the column's arbiter and crossbar output stand there
 scan chains                  12 a level, at most     4,723 flops in the partition and 5,108 at the top
                              500 flops
+partition outputs            80% of the period to    route lookup, arbitration and the queues' state
+``rxf_flit``, ``rxf_valid``  the top, 170 ps inside  follow them in one cycle; at 70% the top missed
+and ``rxf_reset``                                    setup by 54 ps on them (t23)
 setup uncertainty            3% of the period        the specification's clock limits
 hold uncertainty             8 ps
 derates                      5% on cells and nets,   the SRAM has a typical view only
@@ -786,7 +789,8 @@ hold margin, shift           25 ps partition,        the top's shift paths kept 
                              40 ps top               FF after routing with 25 ps (t03)
 slew margin                  20%, 35% in the top's   a net of 58 loads left routing at 0.329 ns against
                              repair after hold       0.32 ns with 20% (t04)
-ECO setup margin             15 ps, 5 rounds         t05 missed setup by 11.9 ps at sign-off
+ECO setup margin             0 ps partition, 15 ps   t05 missed setup by 11.9 ps at sign-off; the
+                             top, 5 rounds           partition swaps failing paths only, for its SLVT share
 register tree delay          4 BUFx4f                the partitions' registers sit about 170 ps behind
                                                      their pin at SS
 ECO slew limit               300 ps                  two nets left routing at 323 and 330 ps against
@@ -847,21 +851,25 @@ the ECO.
    * - global route (``flow/route.tcl``)
      - Slew and capacitance, setup with the setup margin and hold with 10 ps.
        At the top, setup again without buffer removal, slew with a 35%
-       margin, setup once more and hold again.
+       margin, setup once more and hold again. After the incremental route of
+       the changed nets, while setup fails, up to two more rounds of setup
+       and hold repair, each routed again.
      - full
      - SS and FF together, propagated clocks
-   * - SLVT ECO, top only (``flow/eco.tcl``)
-     - Cells on paths within 15 ps of failing setup take their SLVT twin,
-       for up to 5 rounds. Registers, clock cells, seam cells and
+   * - SLVT ECO (``flow/eco.tcl``)
+     - Cells on paths within 15 ps of failing setup at the top, and on
+       failing paths in the partition, take their SLVT twin, for up to 5
+       rounds. Registers, clock cells, seam cells and
        don't-touch cells keep their masters. Then the driver of each net
        over 300 ps of slew on the routed wires takes its SLVT twin, clock
        and seam nets aside. A second session applies the swaps to the
        routed database, and no wire moves.
      - full
      - SS and FF together, propagated clocks
-   * - shift hold ECO, top only (``flow/eco_hold.tcl``)
-     - Hold with 30 ps on the routed database after the SLVT ECO, read on
-       its extracted wires. The cells that were there stay put while the new
+   * - slew and shift hold ECO (``flow/eco_hold.tcl``)
+     - A buffer halfway on each net still over 300 ps of slew, then hold
+       with 25 ps in the partition and 30 ps at the top, on the routed
+       database after the SLVT ECO, read on its extracted wires. The cells that were there stay put while the new
        ones are legalized; the nets they touch lose their wires and are
        routed again, globally and then in detail.
      - shift
@@ -900,6 +908,8 @@ t21    shift  +3949.0 / +41.4  +4184.7 / +36.8  +4316.6 / +24.1
 =====  =====  ===============  ===============  ===============
 
 The top's figures are estimates, since the top reads the SRAM's typical view.
-The partition has no ECO stage. The timing across both levels read flat is a
+Up to c14 the partition had no ECO stage; from commit ``2dc90ab`` on it takes
+both, after its routing at commit ``aa9dbe8`` left one net of 37 loads at
+357 ps of slew against 320. The timing across both levels read flat is a
 separate check (``make flat-timing``); on t21 it meets every mode at SS and FF
 with setup +15.7 ps and hold +6.7 ps at worst (shift, FF).

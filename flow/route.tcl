@@ -56,12 +56,29 @@ if {$::design eq "blansko_er"} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/5_1_congestion_timing.rpt
-check_placement -verbose
-global_connect
 estimate_parasitics -global_routing
 
+# The repair times its new and changed nets on estimates until they are
+# routed. On the top of commit aa9dbe8 it ended at +20.5 ps, and the
+# incremental route of those nets gave -59.1 ps (from u_rx0's hold register
+# into the crossbar, a buffer of 10 loads on 337 um of guides). One more
+# round on the routed nets gave +17.2 ps. The stage repeats the round, at
+# most twice, while setup fails after the incremental route.
+for {set round 1} {$round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
+    puts [format "setup WNS %.1f ps after the incremental route; repair round %d" \
+        [expr {[sta::worst_slack_cmd max] / 1e-12}] $round]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/5_1_congestion_timing.rpt
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+global_connect
+
 set handle [open $level_dir/route_summary.txt w]
-report_line $handle "global route and repair [expr {[clock seconds] - $start}] s"
+report_line $handle "global route and repair [expr {[clock seconds] - $start}] s, [expr {$round - 1}] repair rounds after the incremental route"
 report_line $handle [format "global route: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (full, SS and FF together)" \
     [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[sta::total_negative_slack_cmd max] / 1e-12}] \
     [expr {[sta::worst_slack_cmd min] / 1e-12}]]
