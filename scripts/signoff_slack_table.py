@@ -5,7 +5,8 @@ Usage: python3 scripts/signoff_slack_table.py build/signoff/LEVEL/report.json
 Prints the verdict, then one row a mode with setup / hold in ps at SS, TT and
 FF (the least of the register and port items), then each item's worst path.
 It reads the report only; an item it can't parse, or a mode and corner
-without both items, stops it with an error.
+without both items, stops it with an error. Items that name no mode and
+corner (the check of the pending rows) are printed as they stand.
 """
 import json
 import re
@@ -17,8 +18,13 @@ CORNERS = ["SS", "TT", "FF"]
 report = json.load(open(sys.argv[1]))
 print(report["name"], report["verdict"], "release" if report.get("release") else "")
 worst = {}
+others = []
 for item in report["checks"]["slack"]["items"]:
-    kind, mode, corner = item["name"].split("/")
+    parts = item["name"].split("/")
+    if len(parts) != 3:
+        others.append("%s %s: %s" % (item["name"], item.get("status", "?"), item.get("text", "")))
+        continue
+    kind, mode, corner = parts
     if "setup" in kind:
         group = "setup"
     elif "hold" in kind:
@@ -42,3 +48,5 @@ for mode in MODES:
     print("%-6s %s" % (mode, "  ".join(cells)))
 for (mode, corner, group), (slack, path) in sorted(worst.items()):
     print("%-6s %-3s %-6s %+9.1f  %s" % (mode, corner, group, slack, path))
+for line in others:
+    print("other item", line)
