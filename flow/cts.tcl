@@ -276,6 +276,40 @@ dict for {sram pins} $by_sram {
     if {$best eq ""} {
         error "no register leaf of $root for $sram"
     }
+    # The buffer stands on the first VSS strap of the core grid on M5 beyond
+    # the SRAM's halo, on its pins' side. Placed at the pins, it was
+    # legalized to the end of a row that the halo cuts, 3 um from that strap,
+    # and its rails' static drop came to 1.03% of VDD on VSS against 1%
+    # (commit 6340048, sram_clock_buffer_4 by u_iq0).
+    set sram_box [[$block findInst $sram] getBBox]
+    set halo [dbu $::env(MACRO_HALO)]
+    set half_width [expr {[[$best getMaster] getWidth] / 2}]
+    set east [expr {$x >= ([$sram_box xMin] + [$sram_box xMax]) / 2}]
+    set strap_x ""
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            if {[$wire yMin] > $y || [$wire yMax] < $y || [$wire getDX] > [$wire getDY]} {
+                continue
+            }
+            set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            if {$east} {
+                set ok [expr {$center - $half_width >= [$sram_box xMax] + $halo}]
+            } else {
+                set ok [expr {$center + $half_width <= [$sram_box xMin] - $halo}]
+            }
+            if {$ok && ($strap_x eq "" || abs($center - $x) < abs($strap_x - $x))} {
+                set strap_x $center
+            }
+        }
+    }
+    if {$strap_x eq ""} {
+        error "no VSS strap on M5 beside $sram at y [microns $y] um"
+    }
+    set x [expr {$strap_x - $half_width}]
+
     set feed [[$best findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_count]
     set net [odb::dbNet_create $block sram_clock_net_$sram_count]
@@ -287,8 +321,8 @@ dict for {sram pins} $by_sram {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s: %d clock pins on their own %s from %s, %.1f um from that leaf" $sram [llength $pins] \
-        [[$best getMaster] getName] [$feed getName] [microns $best_distance]]
+    puts [format "%s: %d clock pins on their own %s from %s, %.1f um from that leaf, at the VSS strap x %.3f um" $sram [llength $pins] \
+        [[$best getMaster] getName] [$feed getName] [microns $best_distance] [microns $strap_x]]
     incr sram_count
 }
 global_connect
