@@ -11,7 +11,7 @@ sign-off), on the flow of commit ``332a9de``. That design has the escape
 ring's lock. The current RTL fixes it with the stop counted in places, which
 adds the partition pin ``rxf_done`` and changes the seam's stop rules; the
 pins, the seam rules and the open items below are those of the current RTL,
-whose layout (runs c14 and t23) is not signed off at the top. Figures
+whose layout (runs c18 and t27, commit ``96a1ffe``) is signed off at both levels; the figures below are still those of release 1.1 unless a run is named. Figures
 marked *estimate* rest on the SRAM's typical-only model (see *Estimates*
 below).
 

@@ -483,6 +483,94 @@ standard-cell area without taps and fill.
      - SIGNOFF FAIL on ``slack``; the other checks pass
      - 44,331 cells
      - :doc:`c14_t23_place_rule`
+   * - c15
+     - er_channel
+     - ``aa9dbe8``, a clone with an empty ``build/``
+     - sign-off
+     - +2.8 / +2.8 / +4157 at sign-off
+     - 0 / 0
+     - +4.0 ps (shift, FF)
+     - 0
+     - SIGNOFF FAIL on ``electrical`` (one net at 357 ps of slew) and ``crossings`` (chain 11's end)
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - t24
+     - blansko_er
+     - ``aa9dbe8``, the clone of c15
+     - routed ECO, no sign-off
+     - -59.1 at global route after repair (+17.2 after one more round, tried on its database); -60.2 routed, -9.8 after the SLVT ECO
+     - -245 at global route
+     - +19.8 ps (routed, flow)
+     - 0
+     - not run
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - c16
+     - er_channel
+     - ``2dc90ab``, a clone with an empty ``build/``
+     - sign-off
+     - +2.8 / +2.8 / +4156 at sign-off
+     - 0 / 0
+     - +22.9 ps (shift, FF)
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - t25
+     - blansko_er
+     - ``2dc90ab``, the clone of c16
+     - sign-off
+     - +15.2 / +15.2 / met at sign-off
+     - 0 / 0
+     - +14.7 ps (SS)
+     - 0
+     - SIGNOFF FAIL on the pending row ``blansko_er:slack`` alone; every slack item passes
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - c17
+     - er_channel
+     - ``6340048``, a clone with an empty ``build/``
+     - sign-off
+     - +2.8 / +2.8 / +4156 at sign-off
+     - 0 / 0
+     - +22.9 ps (shift, FF)
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - t26
+     - blansko_er
+     - ``6340048``, the clone of c17
+     - sign-off
+     - +14.3 / +14.3 / met at sign-off
+     - 0 / 0
+     - +14.7 ps (SS)
+     - 0
+     - SIGNOFF FAIL on ``ir`` (VSS 1.0336%) and on the pending row
+     - not counted
+     - :doc:`c15_t27_receive_budget`
+   * - c18
+     - er_channel
+     - ``96a1ffe``, a clone with an empty ``build/``
+     - sign-off
+     - +2.8 / +2.8 / +4156 at sign-off
+     - 0 / 0
+     - +22.9 ps (shift, FF)
+     - 0
+     - SIGNOFF PASS, 27 checks; 28 with ``--release``
+     - 22,327 cells
+     - :doc:`c15_t27_receive_budget`
+   * - t27
+     - blansko_er
+     - ``96a1ffe``, the clone of c18
+     - sign-off
+     - +20.0 / +20.0 / met at sign-off; +20.6 at global route
+     - 0 / 0
+     - +14.7 ps (SS); flat -1.6 ps (shift, FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``
+     - 43,767 cells
+     - :doc:`c15_t27_receive_budget`
 
 Function runs
 -------------

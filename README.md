@@ -12,36 +12,34 @@ full rate, half rate and scan shift.
 
 ![The routed top](doc/images/blansko_er_routed.png)
 
-The routed top of release 1.1 (run t21), 256.6 x 179.55 um: the four
-partitions under the seam pins with their seam buffer rows above them, the
-eight SRAMs upright in the band below, the mesh ports on the south edge and
-the pass-through bus west and east.
+The routed top of run t27, 256.6 x 179.55 um: the four partitions under the
+seam pins with their seam buffer rows above them, the eight SRAMs upright in
+the band below, the mesh ports on the south edge and the pass-through bus
+west and east.
 
-**Status.** The design is not signed off. The RTL now has the fix for the
-escape ring's lock through its receive paths (S1): a receive path is counted
-in places of one maximum packet, packets cross the seam whole, the top
-returns a place with `rxf_done` once it has taken the tail, and the stop
-offers the last free place with a 2-cycle pulse. Rings of two bridges that
-locked before now drain in simulation at full, half and mixed rates, with
-mixed lengths and with one clock 0.2% slow, and the protocol models find no
-error. The partition built from that RTL passes the `signoff` command (c14,
-27 checks). The top does not: its sign-off setup is -54.0 ps at SS in full and
-half rate (t23, 68 endpoints), on paths from the partitions' `rxf_reset`, `rxf_flit` and
-`esc_free` through the arbiters to the injection and ejection queues, after a
-placement in which global routing detoured at least one such net from the
-band between the partitions and the SRAMs to the die's south edge and back;
-why it left the band is not known yet. Every other check of the top's sign-off
-passes. Our own scripts on the same clone pass: the shift simulation through
-every chain of both final netlists, the reset simulation, the gate-level rate
-switch, the outlines, utilization and SLVT share, and the floorplan and scan
-checks of both levels, each with its failing case; flat timing reports setup
--50.8 ps at SS. The record is
-[runs/c14_t23_place_rule.rst](runs/c14_t23_place_rule.rst).
+**Status.** Both levels are signed off on commit `96a1ffe`. One clone of that
+commit with an empty `build/` ran `make -j3 signoff`: SIGNOFF PASS for
+`er_channel` (run c18, 27 checks) and for `blansko_er` (run t27, 29 checks),
+and every own script in it passed. `make release handoff` on the same clone
+gave SIGNOFF PASS with `--release` at both levels (28 and 30 checks) and
+wrote the hand-off views. The RTL has the fix for the escape ring's lock
+through its receive paths (S1): a receive path is counted in places of one
+maximum packet, packets cross the seam whole, the top returns a place with
+`rxf_done` once it has taken the tail, and the stop offers the last free
+place with a 2-cycle pulse. The top's setup miss of t23 (-54.0 ps) is closed:
+the partition's `rxf_flit`, `rxf_valid` and `rxf_reset` now get 80% of the
+cycle for the top, the partition takes the routed-database ECO stages, the
+route stage repairs again after its incremental route, and the SRAM clock
+buffers stand on the grid's straps. The record is
+[runs/c15_t27_receive_budget.rst](runs/c15_t27_receive_budget.rst).
 
-The last signed-off build is release 1.1 (commit `332a9de`, runs c13 and t22,
-SIGNOFF PASS at both levels), which has the lock. The place rule also cuts
-one-flit streams across the seam from 750 and 500 to 166 flits per 1000
-cycles. Open items are listed in [signoff/pending](signoff/pending).
+Open: flat timing across both levels misses hold by 1.6 ps at FF in shift
+on 4 endpoints (`u_ch2`'s FIFO output register into `u_rx2.hold_data`),
+where the sign-off on the partition's views gives +27.2 ps; mutant 103 of
+the top survives the tool's run (proved equivalent by our own check). Both
+are in [signoff/pending](signoff/pending). One-flit streams across the seam
+run at 166 flits per 1000 cycles, the stated cost of the place rule (750 and
+500 before it).
 
 ## Targets and results
 
@@ -49,34 +47,34 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c14 and t23 are the partition and the
-top of one clone of `2f97f33`, whose `make -j3 signoff` ran again on
-`34a11ee` after a fix to the gate-level rate-switch bench; the layout inputs of
-the two commits are the same. The bench figures come from the RTL of both.
+typical-only model and are estimates. c18 and t27 are the partition and the
+top of one clone of `96a1ffe` (`make -j3 signoff`, then `make release
+handoff`). The bench figures come from the same runs; the RTL is that of
+`2f97f33` and later.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c14 `34a11ee` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c14 `34a11ee` | met |
-| One-flit packets across the seam, through and entering | two heads in 11 transmit cycles (plan, *Stop*) | 166 and 166 per 1000 cycles | bench, c14 `34a11ee` | met; 750 and 500 before the place rule |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c18 `96a1ffe` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c18 `96a1ffe` | met |
+| One-flit packets across the seam, through and entering | two heads in 11 transmit cycles (plan, *Stop*) | 166 and 166 per 1000 cycles | bench, c18 `96a1ffe` | met; 750 and 500 before the place rule |
 | Escape ring with receive paths | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); the earlier rule locks (`make ring-sim-lock`) | `3eeb396` | met in simulation and the models; rate switches during ring traffic not covered |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 496 ps (SS) and 497 ps (FF), `tx_clk` 497 and 495 ps; 3,448 and 3,198 flits checked, none lost or doubled | `make rate-switch-gls`, c14 `34a11ee` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c14 `34a11ee` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +7.4 ps (full and half, SS), hold +11.1 ps (shift, FF); DRC and LVS pass; 0 router violations | c14 `34a11ee` | closed |
-| Partition IR drop, power | at most 1% a level | 0.29% (VDD), 0.38% (VSS); 12.75 mW on the workload at TT | c14 `34a11ee` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.5% / 97.7%; 100% (30 of 30) and 100% (20 of 20) | c14 `34a11ee` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass and `slack` fails: setup -54.0 ps at SS in full and half rate (68 endpoints, `u_ch2/rxf_flit[0]` to `u_eq2`), +17.9 ps at FF and +21.9 ps at TT; hold +7.5 ps (SS), +20.6 ps (FF), +30.2 ps in shift; electrical, DRC, LVS, crossings pass; power 136.5 mW on the workload (estimate) | t23 `34a11ee` | open |
-| Top IR drop | at most 1% a level | 0.93% (VDD), 0.87% (VSS), at an SRAM clock buffer (estimate) | t23 `34a11ee` | met |
-| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.8%; 100% (30 of 30) and 95% (19 of 20; mutant 103 listed) | t23 `34a11ee` | met |
-| Top routing | no overflow, no violations | 2 overflow at global route (M4), 0 router violations in routing and in the routed ECO | t23 | violations met; overflow not |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup -50.8 ps (full and half, SS, 57 endpoints, `u_ch2` FIFO register to `u_eq2`); hold +12.3 ps (FF); shift met | t23 `34a11ee` | open |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 371.2 ps; skew among registers 52.9 ps at SS; the four dividers 210 to 218 ps; 169 to 177 ps to the partition pins, 174 to 175 ps inside | t23 `34a11ee` | met |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 237.8 to 239.1 ps at full rate (SS); skew 20.3 to 21.5 ps; seam flops within 5.4 ps | t23 `34a11ee` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 156.9 to 157.3 ps, skew 18.0 ps (SS) | t23 `34a11ee` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2); 58.5% at placement | c14 `34a11ee` | met |
-| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t23 `34a11ee` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,533 at synthesis; 22,265 / 44,331 in the final layouts | c14, t23 | within the partition's limit |
-| SLVT share | at most 25% | partition 21.7%, top 10.8% of standard cells | c14, t23 | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 495 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,198 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c18 `96a1ffe` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c18 `96a1ffe` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +2.8 ps (SS, `rxf_reset` output), hold +22.9 ps (shift, FF); DRC and LVS pass; 0 router violations | c18 `96a1ffe` | closed |
+| Partition IR drop, power | at most 1% a level | 0.33% (VDD), 0.34% (VSS); 12.81 mW on the workload at TT | c18 `96a1ffe` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.5% / 97.7%; 100% (30 of 30) and 100% (20 of 20) | c18 `96a1ffe` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`): setup +20.0 ps at SS in full and half rate, +17.7 ps at FF; hold +14.7 ps (SS), +17.2 ps (FF), +27.2 ps in shift (FF); electrical, DRC, LVS, crossings, IR pass | t27 `96a1ffe` | closed |
+| Top IR drop | at most 1% a level | passes the sign-off item (estimate); t26 had 1.03% on VSS at an SRAM clock buffer before the buffers moved onto the straps | t27 `96a1ffe` | met |
+| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.8%; 100% (30 of 30) and 95% (19 of 20; mutant 103 listed) | t27 `96a1ffe` | met |
+| Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations in routing and in the routed ECO | t27 | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +7.2 ps (SS, full); hold met except shift at FF: -1.6 ps, 4 endpoints (`u_ch2` FIFO register to `u_rx2.hold_data`) | t27 `96a1ffe` | open |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 377.4 ps; skew among registers 66.2 ps at SS (56.0 at FF); 163.0 to 164.3 ps to the partition pins, 173.4 to 176.0 ps inside | t27 `96a1ffe` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 229.9 to 232.4 ps at full rate (SS); skew 20.3 to 21.5 ps; seam flops within 6.0 ps | t27 `96a1ffe` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 154.7 to 155.0 ps, skew 17.0 to 17.1 ps (SS) | t27 `96a1ffe` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2) | c18 `96a1ffe` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t27 `96a1ffe` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,533 at synthesis; 22,327 / 43,767 in the final layouts | c18, t27 | within the partition's limit |
+| SLVT share | at most 25% | partition 22.0%, top 7.7% of standard cells | c18, t27 | met |
 
 The figures of release 1.1 (c13 and t22, the design before the place rule) are
 in the runs table.
@@ -94,7 +92,7 @@ those tools is read.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, the reset simulation and its failing case, and the ring simulations |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, the reset simulation, and the floorplan and scan check of both levels with the top's failing cases |
-| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; the top's include its two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again |
+| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; both levels include the two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again |
 | `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 12 minutes); `make model-findings` rebuilds their counterexamples |
 | `make ring-sim ring-sim-drift ring-sim-lock ring-sim-bad` | rings of two bridges in Icarus: the runs that must drain, the drift runs, the earlier rule's locks and the broken variants that must be caught |
@@ -164,7 +162,7 @@ team.
 The RTL was frozen at commit `6cc3690`, and releases 1.0 and 1.1 were built
 from it. The place rule changed it after the freeze, for the ring's lock that
 `make ring-sim-lock` shows and the protocol models find (review item S1), in
-commits `76dc949` to `2f97f33`. Runs c14 and t23 are built from that RTL.
+commits `76dc949` to `2f97f33`. Runs c14 to c18 and t23 to t27 are built from that RTL.
 
 Build results go to `build/`, which is never committed.
 
