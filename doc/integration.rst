@@ -392,10 +392,10 @@ Open items
 ================================  =========================================================================
 Item                              State
 ================================  =========================================================================
-top setup                         The routed top of this RTL misses setup by 54.0 ps at SS (t23), and
-                                  flat timing by 50.8 ps, on paths from the partitions' receive-path
-                                  outputs through the arbiters to the queues. See the run record
-                                  ``runs/c14_t23_place_rule.rst``. Release 1.1 met it.
+flat shift hold                   The top of this RTL signs off (t27, setup +20.0 ps at SS). Flat timing
+                                  across both levels misses hold by 1.6 ps at FF in shift on 4 endpoints
+                                  from ``u_ch2``'s FIFO register into ``u_rx2``, where the partition's
+                                  views give +27.2 ps. See ``runs/c15_t27_receive_budget.rst``.
 escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
                                   Rings of two bridges drain at full, half and mixed rates, with mixed
                                   lengths and with one clock 0.2% slow. Not covered: rate switches and
