@@ -294,6 +294,7 @@ module er_channel #(
     er_tx_stage u_tx (
         .clk          (tx_clock),
         .reset_n      (tx_reset_n),
+        .core_reset_n (core_reset_n),
         .test_mode    (test_mode),
         .far_stop     (far_stop),
         .stop_request (stop_request),

@@ -3,12 +3,15 @@
 // only ahead of a head, so a packet once started goes out whole. A head may
 // follow another within 11 cycles only on a stop that has been low for 6
 // cycles. The far receiver's 2-cycle pulse reaches us through two crossings
-// between the dies' clocks and can arrive up to 5 cycles long. After reset we
-// first send 8 pad flits, which wait for si_stop. In test_mode the seam is
-// held quiet by gates behind the flops.
+// between the dies' clocks and can arrive up to 5 cycles long, or as long as
+// our own clock pause when it meets a rate switch, so low cycles count only
+// from 11 cycles after a forced stop or a reset. After reset we first send 8
+// pad flits, which wait for si_stop. In test_mode the seam is held quiet by
+// gates behind the flops.
 module er_tx_stage (
     input         clk,
     input         reset_n,
+    input         core_reset_n,
     input         test_mode,
     input         far_stop,
     input         stop_request,
@@ -26,6 +29,7 @@ module er_tx_stage (
 
     localparam [3:0] WINDOW = 4'd11;
     localparam [2:0] STEADY_LOW = 3'd6;
+    localparam [3:0] GUARD = 4'd11;
 
     wire       far_stop_sync;
     wire       stop_request_sync;
@@ -35,6 +39,8 @@ module er_tx_stage (
     wire       launch_flit;
     wire       launch_head;
     wire       head_allowed;
+    wire       sending;
+    reg  [3:0] guard_count;
     reg  [2:0] low_cycles;
     wire [2:0] low_now;
     reg  [3:0] last_head_age;
@@ -63,8 +69,17 @@ module er_tx_stage (
         .q     (stop_request_sync)
     );
 
+    // guard after a pause
+    always @(posedge clk) begin
+        if (!reset_n | forced_stop) begin
+            guard_count <= GUARD;
+        end else if (guard_count != 4'd0) begin
+            guard_count <= guard_count - 4'd1;
+        end
+    end
+
     // head window
-    assign low_now = far_stop_sync ? 3'd0 :
+    assign low_now = (far_stop_sync | (guard_count != 4'd0)) ? 3'd0 :
                      (low_cycles == STEADY_LOW) ? STEADY_LOW : low_cycles + 3'd1;
     assign last_head_older = (last_head_age == WINDOW) ? WINDOW : last_head_age + 4'd1;
     assign previous_head_older = (previous_head_age == WINDOW) ? WINDOW : previous_head_age + 4'd1;
@@ -90,9 +105,12 @@ module er_tx_stage (
     end
 
     // launch
+    // The core side enters reset up to two cycles before we do, and from
+    // then on we send nothing and hold the stop.
+    assign sending = reset_n & core_reset_n;
     assign pad_phase = (pads_left != 4'd0);
-    assign launch_pad = pad_phase & ~far_stop_sync;
-    assign launch_flit = ~pad_phase & flit_ready & reset_n & (~flit_head | head_allowed);
+    assign launch_pad = pad_phase & ~far_stop_sync & sending;
+    assign launch_flit = ~pad_phase & flit_ready & sending & (~flit_head | head_allowed);
     assign launch_head = launch_flit & flit_head;
     assign flit_take = launch_flit;
 
@@ -117,7 +135,7 @@ module er_tx_stage (
             so_stop_q <= 1'b1;
         end else begin
             so_valid_q <= launch_pad | launch_flit;
-            so_stop_q <= stop_request_sync | forced_stop;
+            so_stop_q <= stop_request_sync | forced_stop | ~core_reset_n;
         end
     end
 

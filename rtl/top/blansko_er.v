@@ -128,7 +128,6 @@ module blansko_er (
     wire [7:0]   input_valid;
     wire [7:0]   input_head;
     wire [7:0]   input_last;
-    wire [7:0]   input_nine;
     wire [511:0] input_data;
     wire [7:0]   input_selected;
     wire [7:0]   input_through;
@@ -138,10 +137,9 @@ module blansko_er (
     wire [7:0]   output_valid;
     wire [527:0] output_flit;
     wire [3:0]   output_head;
-    wire [3:0]   reserve_one;
-    wire [3:0]   reserve_nine;
-    wire [3:0]   room_one;
-    wire [3:0]   room_nine;
+    wire [3:0]   reserve;
+    wire [3:0]   place_one;
+    wire [3:0]   place_two;
 
     wire [287:0] pt_middle;
 
@@ -362,7 +360,6 @@ module blansko_er (
         .present_valid    (input_valid[0]),
         .present_head     (input_head[0]),
         .present_last     (input_last[0]),
-        .present_nine     (input_nine[0]),
         .present_data     (input_data[0 +: 64]),
         .headless_event   (headless_event[0]),
         .marker_event     (marker_event[0]),
@@ -383,7 +380,6 @@ module blansko_er (
         .present_valid    (input_valid[1]),
         .present_head     (input_head[1]),
         .present_last     (input_last[1]),
-        .present_nine     (input_nine[1]),
         .present_data     (input_data[64 +: 64]),
         .headless_event   (headless_event[1]),
         .marker_event     (marker_event[1]),
@@ -404,7 +400,6 @@ module blansko_er (
         .present_valid    (input_valid[2]),
         .present_head     (input_head[2]),
         .present_last     (input_last[2]),
-        .present_nine     (input_nine[2]),
         .present_data     (input_data[128 +: 64]),
         .headless_event   (headless_event[2]),
         .marker_event     (marker_event[2]),
@@ -425,7 +420,6 @@ module blansko_er (
         .present_valid    (input_valid[3]),
         .present_head     (input_head[3]),
         .present_last     (input_last[3]),
-        .present_nine     (input_nine[3]),
         .present_data     (input_data[192 +: 64]),
         .headless_event   (headless_event[3]),
         .marker_event     (marker_event[3]),
@@ -445,7 +439,6 @@ module blansko_er (
         .present_valid  (input_valid[4]),
         .present_head   (input_head[4]),
         .present_last   (input_last[4]),
-        .present_nine   (input_nine[4]),
         .present_data   (input_data[256 +: 64]),
         .headless_event (headless_event[4]),
         .marker_event   (marker_event[4])
@@ -463,7 +456,6 @@ module blansko_er (
         .present_valid  (input_valid[5]),
         .present_head   (input_head[5]),
         .present_last   (input_last[5]),
-        .present_nine   (input_nine[5]),
         .present_data   (input_data[320 +: 64]),
         .headless_event (headless_event[5]),
         .marker_event   (marker_event[5])
@@ -481,7 +473,6 @@ module blansko_er (
         .present_valid  (input_valid[6]),
         .present_head   (input_head[6]),
         .present_last   (input_last[6]),
-        .present_nine   (input_nine[6]),
         .present_data   (input_data[384 +: 64]),
         .headless_event (headless_event[6]),
         .marker_event   (marker_event[6])
@@ -499,7 +490,6 @@ module blansko_er (
         .present_valid  (input_valid[7]),
         .present_head   (input_head[7]),
         .present_last   (input_last[7]),
-        .present_nine   (input_nine[7]),
         .present_data   (input_data[448 +: 64]),
         .headless_event (headless_event[7]),
         .marker_event   (marker_event[7])
@@ -535,15 +525,13 @@ module blansko_er (
         .request       (output_request[0 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (esc_free[0 +: 2]),
         .output_head   (output_head[0]),
-        .room_one      (1'b0),
-        .room_nine     (1'b0),
+        .place_one     (1'b0),
+        .place_two     (1'b0),
         .select        (select[0 +: 8]),
-        .reserve_one   (),
-        .reserve_nine  ()
+        .reserve       ()
     );
 
     er_output_arbiter #(
@@ -554,15 +542,13 @@ module blansko_er (
         .request       (output_request[8 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (esc_free[2 +: 2]),
         .output_head   (output_head[1]),
-        .room_one      (1'b0),
-        .room_nine     (1'b0),
+        .place_one     (1'b0),
+        .place_two     (1'b0),
         .select        (select[8 +: 8]),
-        .reserve_one   (),
-        .reserve_nine  ()
+        .reserve       ()
     );
 
     er_output_arbiter #(
@@ -573,15 +559,13 @@ module blansko_er (
         .request       (output_request[16 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (esc_free[4 +: 2]),
         .output_head   (output_head[2]),
-        .room_one      (1'b0),
-        .room_nine     (1'b0),
+        .place_one     (1'b0),
+        .place_two     (1'b0),
         .select        (select[16 +: 8]),
-        .reserve_one   (),
-        .reserve_nine  ()
+        .reserve       ()
     );
 
     er_output_arbiter #(
@@ -592,15 +576,13 @@ module blansko_er (
         .request       (output_request[24 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (esc_free[6 +: 2]),
         .output_head   (output_head[3]),
-        .room_one      (1'b0),
-        .room_nine     (1'b0),
+        .place_one     (1'b0),
+        .place_two     (1'b0),
         .select        (select[24 +: 8]),
-        .reserve_one   (),
-        .reserve_nine  ()
+        .reserve       ()
     );
 
     er_output_arbiter #(
@@ -611,15 +593,13 @@ module blansko_er (
         .request       (output_request[32 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (2'd0),
         .output_head   (1'b0),
-        .room_one      (room_one[0]),
-        .room_nine     (room_nine[0]),
+        .place_one     (place_one[0]),
+        .place_two     (place_two[0]),
         .select        (select[32 +: 8]),
-        .reserve_one   (reserve_one[0]),
-        .reserve_nine  (reserve_nine[0])
+        .reserve       (reserve[0])
     );
 
     er_output_arbiter #(
@@ -630,15 +610,13 @@ module blansko_er (
         .request       (output_request[40 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (2'd0),
         .output_head   (1'b0),
-        .room_one      (room_one[1]),
-        .room_nine     (room_nine[1]),
+        .place_one     (place_one[1]),
+        .place_two     (place_two[1]),
         .select        (select[40 +: 8]),
-        .reserve_one   (reserve_one[1]),
-        .reserve_nine  (reserve_nine[1])
+        .reserve       (reserve[1])
     );
 
     er_output_arbiter #(
@@ -649,15 +627,13 @@ module blansko_er (
         .request       (output_request[48 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (2'd0),
         .output_head   (1'b0),
-        .room_one      (room_one[2]),
-        .room_nine     (room_nine[2]),
+        .place_one     (place_one[2]),
+        .place_two     (place_two[2]),
         .select        (select[48 +: 8]),
-        .reserve_one   (reserve_one[2]),
-        .reserve_nine  (reserve_nine[2])
+        .reserve       (reserve[2])
     );
 
     er_output_arbiter #(
@@ -668,15 +644,13 @@ module blansko_er (
         .request       (output_request[56 +: 8]),
         .input_valid   (input_valid),
         .input_last    (input_last),
-        .input_nine    (input_nine),
         .input_through (input_through),
         .esc_free      (2'd0),
         .output_head   (1'b0),
-        .room_one      (room_one[3]),
-        .room_nine     (room_nine[3]),
+        .place_one     (place_one[3]),
+        .place_two     (place_two[3]),
         .select        (select[56 +: 8]),
-        .reserve_one   (reserve_one[3]),
-        .reserve_nine  (reserve_nine[3])
+        .reserve       (reserve[3])
     );
 
     // crossbar
@@ -699,10 +673,9 @@ module blansko_er (
         .reset_n      (core_reset_n),
         .write_valid  (output_valid[4]),
         .write_data   (output_flit[264 +: 64]),
-        .reserve_one  (reserve_one[0]),
-        .reserve_nine (reserve_nine[0]),
-        .room_one     (room_one[0]),
-        .room_nine    (room_nine[0]),
+        .reserve      (reserve[0]),
+        .place_one    (place_one[0]),
+        .place_two    (place_two[0]),
         .mo_flit      (mo0_flit),
         .mo_valid     (mo0_valid),
         .mo_ready     (mo0_ready)
@@ -713,10 +686,9 @@ module blansko_er (
         .reset_n      (core_reset_n),
         .write_valid  (output_valid[5]),
         .write_data   (output_flit[330 +: 64]),
-        .reserve_one  (reserve_one[1]),
-        .reserve_nine (reserve_nine[1]),
-        .room_one     (room_one[1]),
-        .room_nine    (room_nine[1]),
+        .reserve      (reserve[1]),
+        .place_one    (place_one[1]),
+        .place_two    (place_two[1]),
         .mo_flit      (mo1_flit),
         .mo_valid     (mo1_valid),
         .mo_ready     (mo1_ready)
@@ -727,10 +699,9 @@ module blansko_er (
         .reset_n      (core_reset_n),
         .write_valid  (output_valid[6]),
         .write_data   (output_flit[396 +: 64]),
-        .reserve_one  (reserve_one[2]),
-        .reserve_nine (reserve_nine[2]),
-        .room_one     (room_one[2]),
-        .room_nine    (room_nine[2]),
+        .reserve      (reserve[2]),
+        .place_one    (place_one[2]),
+        .place_two    (place_two[2]),
         .mo_flit      (mo2_flit),
         .mo_valid     (mo2_valid),
         .mo_ready     (mo2_ready)
@@ -741,10 +712,9 @@ module blansko_er (
         .reset_n      (core_reset_n),
         .write_valid  (output_valid[7]),
         .write_data   (output_flit[462 +: 64]),
-        .reserve_one  (reserve_one[3]),
-        .reserve_nine (reserve_nine[3]),
-        .room_one     (room_one[3]),
-        .room_nine    (room_nine[3]),
+        .reserve      (reserve[3]),
+        .place_one    (place_one[3]),
+        .place_two    (place_two[3]),
         .mo_flit      (mo3_flit),
         .mo_valid     (mo3_valid),
         .mo_ready     (mo3_ready)

@@ -1,6 +1,8 @@
-// Injection queue of one mesh port. We register each accepted flit, frame it
-// by the head's length and write its data to the SRAM, dropping headless
-// flits. The read side reads only up to the end of the last whole packet,
+// Injection queue of one mesh port. We frame each accepted flit by the head's
+// length, register it and write its data to the SRAM, dropping headless
+// flits. The queue counts its room in 14 places of one maximum packet, so a
+// head is taken only into a free place and the rest of its packet always
+// follows. The read side reads only up to the end of the last whole packet,
 // reframes the words as they leave the SRAM and routes each head on its way
 // into a four-entry prefetch buffer, whose front is the crossbar input.
 module er_inject_queue (
@@ -15,21 +17,24 @@ module er_inject_queue (
     output        present_valid,
     output        present_head,
     output        present_last,
-    output        present_nine,
     output [63:0] present_data,
     output        headless_event,
     output        marker_event
 );
 
+    localparam [3:0] PLACES = 4'd14;
+
     reg        ready_q;
+    reg        accept_active;
+    reg [3:0]  accept_remaining;
     reg        input_valid;
+    reg        input_write;
+    reg        input_body;
+    reg        input_last;
     reg [65:0] input_flit;
-    reg        write_active;
-    reg [3:0]  write_remaining;
-    reg        write_last_flag;
     reg [6:0]  write_address;
     reg [6:0]  commit_address;
-    reg [7:0]  used;
+    reg [3:0]  places_used;
 
     reg [6:0]  read_address;
     reg        read_pending;
@@ -47,10 +52,13 @@ module er_inject_queue (
     reg [2:0]  buffer_count;
 
     wire        accept;
+    wire        accept_head;
+    wire        accept_last;
+    wire        accept_active_next;
     wire        write_enable;
     wire        write_drop;
-    wire        write_last;
-    wire [7:0]  used_next;
+    wire        place_freed;
+    wire [3:0]  places_next;
     wire [2:0]  outstanding;
     wire        read_issue;
     wire [63:0] read_data;
@@ -64,60 +72,68 @@ module er_inject_queue (
     // accept and framing
     assign accept = mi_valid & ready_q;
     assign mi_ready = ready_q;
+    assign accept_head = ~accept_active & mi_flit[64];
+    assign accept_last = accept_active ? (accept_remaining == 4'd1) : ~mi_flit[10];
+    assign accept_active_next = accept ? (accept_active ? (accept_remaining != 4'd1) : (mi_flit[64] & mi_flit[10]))
+                                       : accept_active;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            accept_active <= 1'b0;
+            accept_remaining <= 4'd0;
+        end else if (accept) begin
+            accept_active <= accept_active_next;
+            accept_remaining <= accept_active ? accept_remaining - 4'd1 : 4'd8;
+        end
+    end
 
     always @(posedge clk) begin
         input_flit <= mi_flit;
+        input_body <= accept_active;
+        input_last <= accept_last;
     end
-
-    assign write_enable = input_valid & (write_active | input_flit[64]);
-    assign write_drop = input_valid & ~write_active & ~input_flit[64];
-    assign write_last = write_active ? write_last_flag : ~input_flit[10];
 
     always @(posedge clk) begin
         if (!reset_n) begin
             input_valid <= 1'b0;
-            write_active <= 1'b0;
-            write_remaining <= 4'd0;
-            write_last_flag <= 1'b0;
-            write_address <= 7'd0;
-            commit_address <= 7'd0;
+            input_write <= 1'b0;
         end else begin
             input_valid <= accept;
-            if (write_enable) begin
-                write_address <= write_address + 7'd1;
-                if (write_last) begin
-                    commit_address <= write_address + 7'd1;
-                end
-                if (!write_active) begin
-                    write_active <= input_flit[10];
-                    write_remaining <= 4'd8;
-                    write_last_flag <= 1'b0;
-                end else begin
-                    write_remaining <= write_remaining - 4'd1;
-                    write_last_flag <= (write_remaining == 4'd2);
-                    if (write_last_flag) begin
-                        write_active <= 1'b0;
-                    end
-                end
+            input_write <= accept & (accept_active | mi_flit[64]);
+        end
+    end
+
+    assign write_enable = input_write;
+    assign write_drop = input_valid & ~input_write;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            write_address <= 7'd0;
+            commit_address <= 7'd0;
+        end else if (write_enable) begin
+            write_address <= write_address + 7'd1;
+            if (input_last) begin
+                commit_address <= write_address + 7'd1;
             end
         end
     end
 
     assign headless_event = write_drop;
-    assign marker_event = write_enable & (write_active ? (input_flit[64] | (input_flit[65] != write_last_flag))
-                                                       : (input_flit[65] == input_flit[10]));
+    assign marker_event = write_enable & ((input_body & input_flit[64]) | (input_flit[65] != input_last));
 
-    // Entries in use count the input register too, so that ready stays
-    // exact without looking at this cycle's miP_valid.
-    assign used_next = used + {7'd0, accept} - {7'd0, write_drop} - {7'd0, read_issue};
+    // A place is taken by each head as it is accepted and returned when the
+    // crossbar takes the tail. Ready is registered, so it looks at the flit
+    // that follows: a body flit always has its place, a head needs a free one.
+    assign place_freed = take & present_last;
+    assign places_next = places_used + {3'd0, accept & accept_head} - {3'd0, place_freed};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            used <= 8'd0;
+            places_used <= 4'd0;
             ready_q <= 1'b0;
         end else begin
-            used <= used_next;
-            ready_q <= (used_next <= 8'd126);
+            places_used <= places_next;
+            ready_q <= accept_active_next | place_freed | (places_used + {3'd0, accept & accept_head} != PLACES);
         end
     end
 
@@ -219,7 +235,6 @@ module er_inject_queue (
     assign present_data = buffer_data[buffer_read_pointer];
     assign present_head = buffer_head[buffer_read_pointer];
     assign present_last = buffer_last[buffer_read_pointer];
-    assign present_nine = buffer_data[buffer_read_pointer][10];
     assign request = buffer_request[buffer_read_pointer] & {8{present_valid}};
 
 endmodule

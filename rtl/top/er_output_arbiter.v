@@ -1,7 +1,7 @@
 // Round-robin arbiter of one crossbar output. A grant needs the whole packet
-// to fit ahead: the bubble test on esc_free at a transmit output, or the
-// unreserved entries of the queue at an ejection output. The output then stays
-// with the granted input until its last counted flit. At a transmit output we
+// to fit ahead, counted in places: the bubble test on esc_free at a transmit
+// output, or on the queue's unreserved places at an ejection output. The
+// output then stays with the granted input until its last counted flit. We
 // also bound how long a two-place head can wait behind through heads.
 module er_output_arbiter #(
     parameter TRANSMIT = 1
@@ -11,15 +11,13 @@ module er_output_arbiter #(
     input  [7:0] request,
     input  [7:0] input_valid,
     input  [7:0] input_last,
-    input  [7:0] input_nine,
     input  [7:0] input_through,
     input  [1:0] esc_free,
     input        output_head,
-    input        room_one,
-    input        room_nine,
+    input        place_one,
+    input        place_two,
     output [7:0] select,
-    output       reserve_one,
-    output       reserve_nine
+    output       reserve
 );
 
     reg  [7:0] priority_onehot;
@@ -40,14 +38,14 @@ module er_output_arbiter #(
     // eligibility
     generate
         if (TRANSMIT != 0) begin : g_transmit
-            wire place_one;
-            wire place_two;
+            wire stage_one;
+            wire stage_two;
 
-            assign place_one = output_head ? esc_free[1] : |esc_free;
-            assign place_two = output_head ? &esc_free : esc_free[1];
-            assign eligible = {8{place_two}} | through_allowed & {8{place_one}};
+            assign stage_one = output_head ? esc_free[1] : |esc_free;
+            assign stage_two = output_head ? &esc_free : esc_free[1];
+            assign eligible = {8{stage_two}} | through_allowed & {8{stage_one}};
         end else begin : g_eject
-            assign eligible = input_nine & {8{room_nine}} | ~input_nine & {8{room_one}};
+            assign eligible = {8{place_two}} | through_allowed & {8{place_one}};
         end
     endgenerate
 
@@ -97,8 +95,7 @@ module er_output_arbiter #(
         end
     end
 
-    assign reserve_one = |(grant & ~input_nine);
-    assign reserve_nine = |(grant & input_nine);
+    assign reserve = |grant;
 
     // wait bound for two-place heads
     assign two_place_request = |(request & ~input_through);
@@ -106,9 +103,7 @@ module er_output_arbiter #(
 
     always @(*) begin
         withhold_next = withhold;
-        if (TRANSMIT == 0) begin
-            withhold_next = 1'b0;
-        end else if (!withhold) begin
+        if (!withhold) begin
             if (two_place_request & ~two_place_grant & (wait_count == 6'd31)) begin
                 withhold_next = 1'b1;
             end

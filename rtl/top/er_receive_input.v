@@ -18,7 +18,6 @@ module er_receive_input (
     output        present_valid,
     output        present_head,
     output        present_last,
-    output        present_nine,
     output [63:0] present_data,
     output        headless_event,
     output        marker_event,
@@ -36,6 +35,7 @@ module er_receive_input (
     reg        done_q;
 
     wire       idle;
+    wire       present_nine;
     wire       bypass_valid;
     wire       bypass_head;
     wire [7:0] bypass_request;
