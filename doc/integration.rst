@@ -1,19 +1,19 @@
 Blansko-ER integration
 ======================
 
-This page is for the team that places ``blansko_er`` in the chip. It gives
-the block's outline, pins, supply, clocks, port timing, the sequences that
-software follows, test access and what is still open. Ports and registers are
-defined in the *Blansko-ER interface* and behaviour in the *Blansko-ER
-specification*. Figures of both levels come from the build of release 1.1:
-run c12 (the partition) and runs t20 and t21 (the top's build and its
-sign-off), on the flow of commit ``332a9de``. That design has the escape
-ring's lock. The current RTL fixes it with the stop counted in places, which
-adds the partition pin ``rxf_done`` and changes the seam's stop rules; the
-pins, the seam rules and the open items below are those of the current RTL,
-whose layout (runs c18 and t27, commit ``96a1ffe``) is signed off at both levels; the figures below are still those of release 1.1 unless a run is named. Figures
-marked *estimate* rest on the SRAM's typical-only model (see *Estimates*
-below).
+This page is for the team that places ``blansko_er`` in the chip. It gives the
+block's outline, pins, supply, clocks, port timing, the sequences that software
+follows, test access and what is still open. Ports and registers are defined in
+the *Blansko-ER interface* and behaviour in the *Blansko-ER specification*.
+Figures of both levels come from the build of release 1.1: run c12 (the
+partition) and runs t20 and t21 (the top's build and its sign-off), on the flow
+of commit ``332a9de``. That design has the escape ring's lock. The current RTL
+fixes it with the stop counted in places, which adds the partition pin
+``rxf_done`` and changes the seam's stop rules; the pins, the seam rules and
+the open items below are those of the current RTL. The last layout, runs c18
+and t27 on commit ``96a1ffe``, gives SIGNOFF PASS at both levels. The figures
+below are those of release 1.1 unless a run is named. Figures marked *estimate*
+rest on the SRAM's typical-only model (see *Estimates* below).
 
 .. contents::
    :local:
@@ -274,14 +274,18 @@ top's pins (t21), and +30.4 ps of setup (half rate, FF) and +30.1 ps of hold
 The far die must capture ``soN_*`` on the rising edge of ``tx_clkN`` at its
 pins and keep the stop rules of the *Blansko-ER interface* page: packets cross
 whole, the stop is read only ahead of a head, a head starts only on a low stop,
-and a second head within 11 cycles only after 6 low cycles. We count each
-receive path in four places of one maximum packet and hold ``soN_stop`` low
-with two or more free, high with none, and with one free give a 2-cycle pulse
-after 11 cycles high. After ``siN_stop`` rises at our pins, the rest of a
-started packet still leaves (up to 8 flits; the bench saw at most 11 flits in
-all, heads sent before the stop reached our transmitter included). During a rate switch ``tx_clkN`` pauses for up to
-5.5 ns, with ``soN_stop`` high around the pause, and no phase is shorter than
-500 ps. In ``test_mode`` ``tx_clkN`` is held low.
+never more than two heads go out in any 11 cycles, and a second head within 11
+cycles needs 6 low cycles. After the sender's clock restarts from a rate
+switch, and after its reset, those 6 low cycles count only from 11 cycles after
+the rate switch's forced stop or the reset ends, and until then at most one
+head goes out in any 11 cycles. We count each receive path in four places of
+one maximum packet and hold ``soN_stop`` low with two or more free, high with
+none, and with one free give a 2-cycle pulse after 11 cycles high. After
+``siN_stop`` rises at our pins, the rest of a started packet still leaves (up
+to 8 flits; the bench saw at most 11 flits in all, heads sent before the stop
+reached our transmitter included). During a rate switch ``tx_clkN`` pauses for
+up to 5.5 ns, with ``soN_stop`` high around the pause, and no phase is shorter
+than 500 ps. In ``test_mode`` ``tx_clkN`` is held low.
 
 Port budgets
 ------------
@@ -332,7 +336,9 @@ that it acts in. Software brings the bridge up in this order.
    classes (0x20 to 0x27) and the seam register (0x28) of the top node. Send
    each frame only after the previous one has come back.
 #. Mesh traffic may start. An input that carries continuing packets must be
-   configured as through and must carry nothing else.
+   configured as through and must carry nothing else. Between an ejection
+   port and such an input, the die's mesh keeps the place rule of the
+   *Blansko-ER interface*, section *Mesh ports*.
 
 A rate switch of channel ``N`` is one write to its node (hop ``N + 1``).
 

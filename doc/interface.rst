@@ -67,10 +67,18 @@ the same rules:
 * The receiver's stop is low with two or more places free and high with none.
   With one place free it is high, and after 11 ``rx_clkN`` cycles high it drops
   for a pulse of exactly 2 cycles, then stays high at least 11 cycles more.
-* The sender starts a head only while its synchronized stop is low. A second
-  head within 11 cycles of the last one needs the stop low in this cycle and
-  the 2 before, which a pulse never gives. A pulse therefore lets exactly one
-  head through.
+* The sender starts a head only while its synchronized stop is low, and never
+  more than two heads in any 11 cycles. A second head within 11 cycles of the
+  last one needs the stop low for the 6 cycles before it. The two clock
+  crossings of the stop path can widen a pulse to 5 cycles at the sender, so
+  a pulse lets exactly one head through.
+* After its clock restarts from a rate switch, and after its reset, the sender
+  counts low cycles toward those 6 only from 11 cycles after the rate switch's
+  forced stop ends, or after the reset ends. Until then it starts at most one
+  head in any 11 cycles. The receiver's stop request runs on the sender's
+  forwarded clock, so a pulse that meets a pause of that clock lasts the whole
+  pause (up to 5.5 ns for our rate switch), and the receiver's synchronizer
+  turns it into a low of several cycles that would otherwise look steady.
 
 The window of 11 cycles is the longest time from a head's launch until the
 sender sees the stop that counts it, with the receiver at half rate. Rings of
@@ -78,24 +86,46 @@ bridges stay free of deadlock only when every die on the ring keeps these
 rules. The place model and the ring simulation behind them are described in
 :doc:`models`.
 
-After our core reset, the first 8 flits sent are pad flits: valid, no head, no
-tail, data zero. Each waits for a low synchronized stop. The receiver frames
-flits by the length bit of each head and drops a valid flit that belongs to no
-packet, so the pads complete a packet that the reset cut and are dropped
-otherwise.
+Nothing is sent during our core reset. ``soN_valid`` is low and ``soN_stop``
+high from the first transmit edge (a falling edge of ``tx_clkN`` at the pins)
+at or after the third rising edge of ``core_clk`` after ``core_rst_n`` falls,
+and the next flits sent are 8 pad flits: valid, no head, no tail, data zero.
+Each waits for a low synchronized stop. The receiver frames flits by the
+length bit of each head and drops a valid flit that belongs to no packet, so
+the pads complete a packet that the reset cut and are dropped otherwise.
 
 Mesh ports
 ~~~~~~~~~~
 
 Both mesh directions are valid/ready on ``core_clk``. A mesh input takes whole
-packets framed as in :doc:`plan`; a flit without a head at an idle input is
-dropped and counted. ``miP_ready`` does not depend on ``miP_valid``, and is low
-during ``core_rst_n``. ``moP_valid`` stays high until the flit is taken, and
-``moP_flit`` does not change while ``moP_valid`` is high and ``moP_ready`` low.
+packets framed as in the *Blansko-ER specification*, section *Framing*. A flit
+without a head at an idle input is dropped and counted. The injection queue
+behind each input holds 14 places of one maximum packet and takes a head only
+into a free place, so ``miP_ready`` is low between packets while no place is
+free. Once its head is taken, the rest of a packet is always taken.
+``miP_ready`` does not depend on ``miP_valid``. ``moP_valid`` stays high until
+the flit is taken, and ``moP_flit`` does not change while ``moP_valid`` is
+high and ``moP_ready`` low.
+
+``core_rst_n`` passes a two-flop synchronizer on ``core_clk``, so
+``miP_ready`` and ``moP_valid`` are low from the third rising edge of
+``core_clk`` after ``core_rst_n`` falls until the synchronized reset ends. A
+flit taken on a mesh input before that edge is lost with the reset.
 
 A continuing packet (one that already travels on the ring through this die)
 must arrive on a mesh input configured as through, and that input must not
 carry entering or turning packets.
+
+Between an ejection port and the next bridge's through input, the die's mesh
+is a stage of the escape ring. It takes a head from ``moP`` only into a free
+place of its own (room for one maximum packet, 9 flits, whatever the packet's
+length), holds that place until the packet's tail has gone into ``miP``,
+delivers the port's packets in order with each packet's flits back to back,
+and waits on nothing but ``miP_ready``. A direct connection with no storage
+keeps this. The mesh has to count in places like the queues, because counted
+in flits, one-flit packets split the free space of a queue into pieces smaller
+than a maximum packet, and the ring through the die's mesh then locks in the
+same way as the two-stage ring of plan review R2.
 
 Partition ports
 ---------------
@@ -170,6 +200,9 @@ Address  Access  Reset  Register
                         in progress, bit 2 receive path in reset
 =======  ======  =====  ========================================================
 
+Bits not listed read 0 and ignore writes. The reply to a write carries its
+data byte as sent.
+
 Where requests meet
 -------------------
 
@@ -187,8 +220,10 @@ SRAM read and write of one address, one edge   the read returns the old word; th
 A ring write to a route table during traffic   takes effect at one core edge; a head routed
                                                before it keeps its output, a head routed after
                                                it uses the new entry
-A ring write and a ring reset meet             a write the core side has seen completes with its
-                                               own address and data; otherwise it is lost
+A ring write and a ring reset meet             no reply comes, so the host reads the register
+                                               back. A write that the core side has seen
+                                               completes with its own address and data, and
+                                               any other is lost
 Stop rises as a rate switch starts             ``soN_stop`` is forced high first; the places
                                                already counted cover every flit that follows
 Far stop rises during our rate switch          a started packet goes on at the new rate; the

@@ -89,11 +89,13 @@ stop path can meet at the same phase, so the sender can see a 2-cycle pulse for
 4 cycles. With a steady low of 4 the model still fails, and with 5 it holds at
 every pair of rates without rate switches. The RTL uses 6. A count of edges
 alone, which ignores that both crossings are tied to the same two clocks,
-allows a 5-cycle pulse when the far transmit clock runs at half rate, and the
-extra cycle also covers what the model does not, the rate switches. The ring simulation found
-the same failure from the other side, with one die's clock 0.2% slow (see
-below). RTL simulation with ``er_sync`` cannot show it at equal rates, since
-the flop model takes every change at the first edge after it.
+allows a 5-cycle pulse when the far transmit clock runs at half rate. The ring
+simulation found the same failure from the other side, with one die's clock
+0.2% slow (see below). RTL simulation with ``er_sync`` cannot show it at equal
+rates, since the flop model takes every change at the first edge after it. A
+pulse that meets a pause of the clock it runs on lasts the whole pause, which
+the sender's rule after a rate switch or a reset covers (*Blansko-ER
+specification*, section *Stop*).
 
 The earlier findings of this model (the trickle during a rate switch, and the
 stop level and trickle choices it fixed) belong to the stop rule before places
@@ -143,7 +145,9 @@ that crosses both stages from bridge 0 carry a sequence bit for the order
 check. The model leaves out half rate, the receive path's depth and stop (see
 the next section), turn inputs (they behave as local), more than two inputs
 per output, local-to-local packets, register writes and resets. The stage
-reads a flit in the cycle after its write, where the plan says about two.
+reads a flit in the cycle after its write, where the plan says about two, and
+the ejection output counts the queue's entries, where the RTL counts its
+places.
 
 The model checks that no stage is written beyond three places, that
 ``esc_free`` matches the packets held, that the packets of the checked pair
@@ -643,8 +647,9 @@ For the rule in the RTL, the models and the ring simulation leave out:
 
 * rate switches and resets during ring traffic; the seam link model checks
   each pair of rates without rate switches, since with them it does not
-  finish, so a steady low of 6 cycles across a rate switch rests on the count
-  of edges above and not on a finished check;
+  finish, so the sender's rule after a rate switch rests on the argument in
+  the *Blansko-ER specification*, section *Stop*, and not on a finished
+  check;
 * metastability beyond a change taken at its edge or the next one;
 * rings of more than two bridges, apart from four ring runs with three;
 * in ``escape_ring_pulse.m``, starts from reset and clock drift, which the

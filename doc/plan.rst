@@ -56,7 +56,8 @@ flit is the tail. The markers that arrive are only compared:
   (headless counter of that input);
 * a head marker on a counted body flit, or a tail marker that disagrees with
   the count, is counted (marker counter of that input), and the flit is still
-  carried as a body or tail flit by the count.
+  carried as a body or tail flit by the count. A flit counts once, whatever
+  markers are wrong.
 
 The top rewrites both markers on the crossbar output, so that every flit that
 leaves the bridge carries the head on the first and the tail on the last
@@ -100,8 +101,8 @@ detected.
 Input classes
 ~~~~~~~~~~~~~
 
-Each input has a class register. It sets how many escape places a head from
-that input needs at a transmit output:
+Each input has a class register. It sets how many free places a head from
+that input needs at a transmit output and at an ejection output:
 
 =========  ====  ================================================  ======
 Class      Code  Use                                               Places
@@ -111,7 +112,7 @@ through    1     packets staying in their dimension                1
 turn       2     packets changing dimension                        2
 =========  ====  ================================================  ======
 
-Code 3 behaves as turn. The class does not matter at an ejection output.
+Code 3 behaves as turn.
 
 Continuing packets (those that already travel on the ring through this die)
 must reach the bridge on mesh inputs of their own, configured as through, and
@@ -129,9 +130,9 @@ the output that its head routes to. A grant holds the output for the packet's
 length (virtual cut-through) and is given only when the whole packet fits
 ahead:
 
-* at an ejection output, when the queue's unreserved entries are at least the
-  packet's length. The grant reserves them, and each flit read out to the mesh
-  port frees one;
+* at an ejection output, when the queue has one free place for a through head
+  or two for a local or turning head, the test of a transmit output applied to
+  the queue's places (see *Queues*);
 * at a transmit output, by the bubble test below.
 
 The arbiter chooses among the heads that pass these tests, so a head that
@@ -257,9 +258,9 @@ our forwarded clock.
 
 The sender reads its synchronized stop only ahead of a head. It starts a head
 only while that stop is low, and within 11 transmit cycles of its last head
-only if the stop has also been low for the 2 cycles before. A started packet
-follows at the rate the escape stage supplies it. The window is the time in
-which the sender decides blind. After a head's launch the count and the request
+only if the stop has also been low for 6 cycles. A started packet follows at
+the rate the escape stage supplies it. The window is the time in which the
+sender decides blind. After a head's launch the count and the request
 take 1 receiver cycle, the receiver's synchronizer, ``so_stop`` and the capture
 at the sender 4 more, and the sender's synchronizer 2 of its own cycles:
 
@@ -273,15 +274,27 @@ full rate sender, half receiver    11
 A request that has been high for 11 cycles has therefore counted every head
 sent on the earlier low level, and its pulse lets exactly one more head in. A
 pulse of 2 cycles is the shortest that a half-rate receiver's synchronizer
-always samples, and a sender sees it for at most 2 cycles at any rate, so 3 low
-cycles mean a steady low. At most 4 packets are ever counted, so the receive
-path never holds more than 36 flits.
+always samples. The two crossings between the dies' clocks can widen it, and
+the sender sees it as up to 5 low cycles, so 6 low cycles mean a steady low.
+A 2-cycle pulse reached the sender as 3 low cycles with the dies' clocks 0.2%
+apart (*Protocol models*, section *Finding: a widened pulse*). At most 4
+packets are ever counted, so the receive path never holds more than 36 flits.
 
 A rate switch stops ``tx_clk`` for up to 5.5 ns (plan review R5). The switch
 first forces ``so_stop`` high at the output flop and waits until it has been
 launched. The places already counted cover every flit that can follow, so the
 pause only delays the next head. The count and the pulse are timed in
 ``rx_clk`` cycles, which are the far transmitter's own and pause with it.
+
+In the same way, the far receiver's stop request runs on our forwarded clock
+and pauses with it. A pulse that meets our pause lasts the whole pause, and the
+far synchronizer turns it into a low of several cycles that would otherwise
+look steady. After ``tx_clk`` restarts, the sender therefore counts low cycles
+of its synchronized stop toward the 6 for a second head only from 11 transmit
+cycles after the forced stop ends, and until then it starts at most one head in
+any 11 cycles. After its reset it does the same, counting from 11 transmit
+cycles after the reset ends, since a core reset at half rate can pause
+``tx_clk`` in the same way (see *Resets*).
 
 Stopped links in a full ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,9 +421,15 @@ while its resets are low, for at least 16 cycles of ``core_clk`` and 8 of
     configuration registers and counters, and in each partition the escape
     stage, the core side of the receive path, the rate control and (on
     ``tx_clk``) the transmit stage. The receive side of each partition is
-    reset too, through its own synchronizer. While it is low, ``miP_ready``,
-    ``moP_valid``, ``soN_valid`` and ``rxf_valid`` are low and ``soN_stop`` is
-    high. The rate control returns to full rate through the normal switch
+    reset too, through its own synchronizer. ``core_rst_n`` passes a two-flop
+    synchronizer on ``core_clk``. ``miP_ready``, ``moP_valid`` and
+    ``rxf_valid`` are low from the third rising edge of ``core_clk`` after
+    ``core_rst_n`` falls, and a flit taken on a mesh input before then is lost
+    with the reset. ``soN_valid`` is low and ``soN_stop`` high from the first
+    ``tx_clk`` edge at or after that edge. While the core side is in reset,
+    the escape stage's read side and the transmit stage treat the stage as
+    empty and launch nothing, neither a flit nor a pad, so nothing appears
+    on ``soN_valid`` until the 8 pads after the release. The rate control returns to full rate through the normal switch
     sequence, so ``tx_clk`` never has a short pulse (plan review R4). At half
     rate the half gate stays enabled for 12 core cycles of reset, by which time
     the transmit reset has held ``so_stop`` high for two ``tx_clk`` cycles. Its
@@ -447,8 +466,8 @@ while its resets are low, for at least 16 cycles of ``core_clk`` and 8 of
     R10).
 
 A reset of the far die's transmitter cuts a packet on our receive path. Its 8
-pad flits then complete the packet in our top if it was granted, or are dropped
-at our idle input and counted.
+pad flits then complete the packet, and the pads beyond it are dropped at
+capture, uncounted.
 
 Register ring
 -------------
@@ -472,11 +491,12 @@ Bit    Header field
 
 A node passes a frame whose done bit is set unchanged. It passes a frame that
 is not done and has a non-zero hop count with the hop count less one. It takes
-a frame that is not done and has a hop count of zero: it sends idle bytes in
-its place, executes it on ``core_clk``, and then sends the header with done
-set, the address, and the data byte (the register's value for a read, the
-written value for a write). A frame whose hop count is larger than the number
-of nodes leaves on ``ring_out`` not done.
+a frame that is not done and has a hop count of zero: it executes it on
+``core_clk``, and then sends the header with done set, the address, and the
+data byte (the register's value for a read, the written value for a write).
+While it holds a frame, a node sends 0x00 in place of every byte it receives,
+until its reply. A frame whose hop count is larger than the number of nodes
+leaves on ``ring_out`` not done.
 
 Idle bytes pass a node unchanged. The handshake into ``core_clk`` is four-phase:
 the node raises its request only while the acknowledge is low, and sends the
@@ -498,14 +518,27 @@ Each mesh port has an injection queue and an ejection queue, each one
 ``er_sram_128x64`` (a platform ``fakeregfile_128x64``, both ports on
 ``core_clk``) with 128 entries of 64 bits.
 
-The injection queue accepts a flit when ``miP_valid`` and ``miP_ready`` are
-both high. It frames packets by the head's length, and presents a head to
-routing only once the whole packet is stored, so that a granted packet never
-waits on the mesh. ``miP_ready`` is a register, high while at least 2 entries
-are free; a headless flit is dropped and counted one cycle after it is taken.
+Both queues count their room in 14 places of one maximum packet (126 of their
+128 entries), and a packet of one or nine flits takes one place. The queues
+are stages of the escape ring wherever a ring runs through the die's mesh,
+from an ejection port to the through input of another bridge. Counted in
+flits, one-flit packets would split a queue's free space into pieces smaller
+than a maximum packet, and such a ring would lock in the same way as the
+two-stage ring of plan review R2. On that way the die's mesh must keep the
+rule given in the *Blansko-ER interface*, section *Mesh ports*.
 
-The ejection queue is written by the crossbar. Its grants reserve room, so it
-never overflows. A small output buffer behind the SRAM's read latency keeps
+The injection queue accepts a flit when ``miP_valid`` and ``miP_ready`` are
+both high. It takes a head only into a free place, so ``miP_ready`` is low
+between packets while none is free, and the rest of a packet is always taken.
+The place comes back when the crossbar takes the packet's tail. The queue
+frames packets by the head's length, and presents a head to routing only once
+the whole packet is stored, so that a granted packet never waits on the mesh.
+A headless flit is dropped and counted one cycle after it is taken.
+
+The ejection queue is written by the crossbar. Its output grants a head only
+into a free place (see *Allocation and the bubble rule*), so it never
+overflows, and the place comes back when the packet's tail leaves on
+``moP_flit``. A small output buffer behind the SRAM's read latency keeps
 ``moP_valid`` up at one flit per cycle while ``moP_ready`` is high.
 
 An SRAM read and write of one address on one edge returns the old word. The

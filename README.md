@@ -17,10 +17,11 @@ seam pins with their seam buffer rows above them, the eight SRAMs upright in
 the band below, the mesh ports on the south edge and the pass-through bus
 west and east.
 
-**Status.** Both levels are signed off on commit `96a1ffe`. One clone of that
-commit with an empty `build/` ran `make -j3 signoff`: SIGNOFF PASS for
-`er_channel` (run c18, 27 checks) and for `blansko_er` (run t27, 29 checks),
-and every own script in it passed. `make release handoff` on the same clone
+**Status.** The design is not signed off while flat timing, one of the
+project's own sign-off scripts, misses shift hold (see *Open* below). One
+clone of commit `96a1ffe` with an empty `build/` ran `make -j3 signoff`:
+SIGNOFF PASS for `er_channel` (run c18, 27 checks) and for `blansko_er` (run
+t27, 29 checks). `make release handoff` on the same clone
 gave SIGNOFF PASS with `--release` at both levels (28 and 30 checks) and
 wrote the hand-off views. The RTL has the fix for the escape ring's lock
 through its receive paths (S1): a receive path is counted in places of one
@@ -38,8 +39,9 @@ on 4 endpoints (`u_ch2`'s FIFO output register into `u_rx2.hold_data`),
 where the sign-off on the partition's views gives +27.2 ps; mutant 103 of
 the top survives the tool's run (proved equivalent by our own check). Both
 are in [signoff/pending](signoff/pending). One-flit streams across the seam
-run at 166 flits per 1000 cycles, the stated cost of the place rule (750 and
-500 before it).
+run at 166 flits per 1000 cycles against the requirement's one flit per cycle,
+since the stop rule allows two heads in any 11 transmit cycles (750 and 500
+before the place rule).
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ handoff`). The bench figures come from the same runs; the RTL is that of
 |---|---|---|---|---|
 | Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c18 `96a1ffe` | met |
 | Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c18 `96a1ffe` | met |
-| One-flit packets across the seam, through and entering | two heads in 11 transmit cycles (plan, *Stop*) | 166 and 166 per 1000 cycles | bench, c18 `96a1ffe` | met; 750 and 500 before the place rule |
+| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c18 `96a1ffe` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
 | Escape ring with receive paths | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); the earlier rule locks (`make ring-sim-lock`) | `3eeb396` | met in simulation and the models; rate switches during ring traffic not covered |
 | Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 495 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,198 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c18 `96a1ffe` | met |
 | Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c18 `96a1ffe` | met |
@@ -108,8 +110,7 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed in a clean clone with an empty HOME in 600 s on
-commit `942c5e4`; later commits change documents only.
+minutes. CI has not yet been run on the commit that this README signs off.
 
 ## Release 1.1
 
