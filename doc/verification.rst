@@ -17,6 +17,9 @@ leave consecutively. Every run also checks, in every cycle:
 
 * the 8 pad flits after each core reset, and the levels of ``soN_valid`` and
   ``soN_stop`` in resets and test mode;
+* in a core reset, ``soN_valid`` low and ``soN_stop`` high from the first
+  transmit edge at or after the third rising edge of ``core_clk``, and before
+  that edge only the rest of what was already on its way to the seam;
 * every head our transmitter sends, against the sender rule replayed on a copy
   of our stop path (capture on ``rx_clkN``, two flops on ``tx_clkN``), and the
   tail of each packet within 16 transmit cycles of its head, so that a packet
@@ -61,7 +64,9 @@ Run                What it checks
 ``half``           every channel at half rate; ``half_rate_permille``
 ``rate_switch``    each channel full to half to full under traffic
 ``reset_core``     core reset in mid-packet at both rates and random phases;
-                   pads, reset levels, an access in the first cycle after
+                   pads, reset levels, an access in the first cycle after;
+                   resets of idle seams after traffic, three channels at half
+                   rate and one at full, and of a packet going out at half rate
 ``reset_rx``       each receive reset alone under a granted packet and while the
                    far die stops us; completion with zero flits and its counter
 ``reset_ring``     ring reset during a route-table write under traffic

@@ -380,12 +380,22 @@ module blansko_er_tb;
 
     // resets
 
-    task automatic core_reset_pulse(real width_ns);
-        #($urandom_range(999) / 1000.0 * core_period_ns);
+    task automatic core_reset_pulse(real width_ns, real phase_ns = -1.0);
+        real settle_ns;
+        if (phase_ns < 0.0) phase_ns = $urandom_range(999) / 1000.0 * core_period_ns;
+        #(phase_ns);
         scoreboard.core_reset_assert();
         core_in_reset = 1'b1;
         core_rst_n = 1'b0;
         core_reset_fall_ns = $realtime;
+        core_reset_sync_ns = 1.0e30;
+        core_reset_rise_ns = 1.0e30;
+        fork
+            begin
+                repeat (3) @(posedge core_clk);
+                core_reset_sync_ns = $realtime;
+            end
+        join_none
         for (int n = 0; n < 4; n++) excuse_stop(n, width_ns + 80.0);
         $display("core_rst_n low at %0.3f ns for %0.0f ns, rates %0d %0d %0d %0d", $realtime, width_ns,
                  rate_register[0], rate_register[1], rate_register[2], rate_register[3]);
@@ -398,11 +408,13 @@ module blansko_er_tb;
             reset_at_half[n] = tx_rate_settled[n] && tx_rate_expect[n] == 1;
             if (!tx_rate_settled[n] || tx_rate_expect[n] != 0) tx_rate_settled[n] = 1'b0;
         end
-        #24.0;
+        settle_ns = (width_ns < 24.0) ? width_ns / 2.0 : 24.0;
+        #(settle_ns);
         core_reset_settled = 1'b1;
-        #(width_ns - 24.0);
+        #(width_ns - settle_ns);
         core_reset_settled = 1'b0;
         core_rst_n = 1'b1;
+        core_reset_rise_ns = $realtime;
         core_in_reset = 1'b0;
         scoreboard.core_reset_release();
         for (int n = 0; n < 4; n++) begin
@@ -410,10 +422,11 @@ module blansko_er_tb;
             reset_at_half[n] = 1'b0;
         end
         fork
+            automatic int generation [4] = rate_generation;
             begin
                 repeat (40) @(negedge core_clk);
                 for (int n = 0; n < 4; n++)
-                    if (!tx_rate_settled[n]) begin
+                    if (!tx_rate_settled[n] && rate_generation[n] == generation[n]) begin
                         tx_rate_expect[n] = 0;
                         tx_rate_settled[n] = 1'b1;
                     end
@@ -622,7 +635,52 @@ module blansko_er_tb;
         for (int p = 0; p < 4; p++) send_packets(4 + p, packets, 0, 0, 0, (p + 1) % 4);
     endtask
 
+    task automatic settle_rate(int channel, int rate);
+        int value;
+        set_rate(channel, rate);
+        value = 2;
+        for (int tries = 0; tries < 10 && (value & 2); tries++) ring_access(1'b0, channel + 1, 1, 0, value);
+        if ((value & 3) != rate)
+            bench_fail($sformatf("channel %0d status %02h after a switch to rate %0d", channel, value, rate));
+    endtask
+
+    // Each mesh port sends a few packets to its own channel, one- and nine-flit, so that
+    // every escape stage has been written and read.
+    task automatic seam_traffic(int rates [4]);
+        for (int n = 0; n < 4; n++) begin
+            if (scoreboard.route[4 + n][XP] != n) reg_write(0, route_address(4 + n, XP), n);
+            if (rates[n] != rate_register[n]) settle_rate(n, rates[n]);
+        end
+        for (int n = 0; n < 4; n++) begin
+            send_packets(4 + n, 1, 1, 1, 0, 0);
+            send_packets(4 + n, 1, 9, 1, 0, 0);
+            send_packets(4 + n, 1 + $urandom_range(3), 0, 1, 0, 0);
+        end
+        drain(2000);
+    endtask
+
+    // The core reset falls after 200 idle cycles, or with in_flight >= 0 while a nine-flit
+    // packet is going out on that channel.
+    task automatic seam_reset(int in_flight);
+        int width;
+        int phase;
+        repeat (200) @(negedge core_clk);
+        if (in_flight >= 0) begin
+            send_packets(4 + in_flight, 2, 9, 1, 0, 0);
+            for (int w = 0; w < 200 && !(so_valid[in_flight] && so_head[in_flight]); w++) @(negedge core_clk);
+            if (!so_head[in_flight]) bench_fail($sformatf("so%0d: no head within 200 cycles of the packets sent", in_flight));
+            repeat ($urandom_range(12)) @(negedge core_clk);
+        end
+
+        // Phases 0 and 500 ps from the falling edge are the clock's edges.
+        width = $urandom_range(36, 16);
+        phase = $urandom_range(998) + 1;
+        if (phase == 500) phase = 501;
+        core_reset_pulse(width * core_period_ns, phase / 1000.0 * core_period_ns);
+    endtask
+
     task automatic run_reset_core();
+        int rates [4];
         for (int s = 0; s < 8; s++) begin
             feed_profile(s, 0, -1);
             feed_option(s, 0, 0);
@@ -681,6 +739,16 @@ module blansko_er_tb;
         far_stop_mode[2] = 0;
         check_quiet();
         for (int i = 0; i < 4; i++) reg_check(0, 'h30 + i);
+
+        // idle seams at both rates, then packets cut at half rate
+        for (int k = 0; k < 10; k++) begin
+            for (int n = 0; n < 4; n++) rates[n] = (n != k % 4);
+            seam_traffic(rates);
+            seam_reset((k < 8) ? -1 : 1 + 2 * (k % 2));
+        end
+        rates = '{0, 0, 0, 0};
+        seam_traffic(rates);
+        check_quiet();
     endtask
 
     task automatic run_reset_rx();
@@ -1610,6 +1678,8 @@ module blansko_er_tb;
                  tx_heads_checked, tx_tail_wait_max, places_checks);
         $display("short drops of our stop after 10 cycles high, seen on the far side %0d, with a second head %0d", far_long_drops, far_double_pulse_heads);
         $display("seam outputs timed against tx_clk %0d times, receive resets followed to the seam %0d times", launch_phase_checks, rx_reset_seam_checks);
+        $display("seam outputs held in core reset checked %0d times, flits launched in it %0d before its third core edge and %0d (%0d heads) after",
+                 core_reset_seam_checks, core_reset_window_flits, core_reset_late_flits, core_reset_late_heads);
         $display("FIGURE cycles %0d", core_cycles);
         if (error_count == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", error_count);

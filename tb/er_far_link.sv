@@ -203,6 +203,7 @@ module er_far_link #(
         flit_t f;
         real   interval;
         real   expected;
+        int    errors;
         interval = (rise_ns >= 0.0) ? $realtime - rise_ns : 0.0;
         if (clock_checks_on && !test_mode_on && !scan_running && rise_ns >= 0.0) begin
             if (tx_rate_settled[CHANNEL]) begin
@@ -245,13 +246,53 @@ module er_far_link #(
         end
         sender_check();
         places_check();
-        if (so_valid && !scan_running) begin
-            f.tail = so_tail;
-            f.head = so_head;
-            f.data = so_data;
+        f.tail = so_tail;
+        f.head = so_head;
+        f.data = so_data;
+        if (core_reset_held()) begin
+            core_reset_check(f);
+        end else if (so_valid && !scan_running) begin
+            errors = error_count;
+            if (core_reset_window()) core_reset_window_flits++;
             scoreboard.seam_capture(CHANNEL, f, $realtime);
+            if (error_count > errors && core_reset_window())
+                $display("so%0d: that flit was launched %0.3f ns after core_rst_n fell", CHANNEL, launch_ns - core_reset_fall_ns);
         end
     end
+
+    // core reset to the seam outputs
+    // Flits launched ahead of the reset's third core_clk edge go to the scoreboard,
+    // which allows only the rest of what was in flight. From the first launch edge at
+    // or after that core edge until the release nothing is sent and the stop is high.
+    real core_reset_valid_failed_ns = -1.0;
+    real core_reset_stop_failed_ns = -1.0;
+
+    function automatic bit core_reset_window();
+        return launch_ns >= core_reset_fall_ns && launch_ns < core_reset_sync_ns - 0.0005;
+    endfunction
+
+    function automatic bit core_reset_held();
+        return phase_checked() && launch_ns >= core_reset_sync_ns - 0.0005 && launch_ns < core_reset_rise_ns;
+    endfunction
+
+    task automatic core_reset_check(flit_t f);
+        core_reset_seam_checks++;
+        if (!so_valid && so_stop) return;
+        if (so_valid) core_reset_late_flits++;
+        if (so_valid && so_head) core_reset_late_heads++;
+
+        // first of each kind in one reset
+        if (so_valid && core_reset_valid_failed_ns != core_reset_fall_ns) begin
+            core_reset_valid_failed_ns = core_reset_fall_ns;
+            bench_fail($sformatf("so%0d: flit %s launched %0.3f ns after core_rst_n fell, past its third core_clk edge at %0.3f ns",
+                                 CHANNEL, flit_text(f), launch_ns - core_reset_fall_ns, core_reset_sync_ns - core_reset_fall_ns));
+        end
+        if (!so_stop && core_reset_stop_failed_ns != core_reset_fall_ns) begin
+            core_reset_stop_failed_ns = core_reset_fall_ns;
+            bench_fail($sformatf("so%0d_stop low at a launch %0.3f ns after core_rst_n fell, past its third core_clk edge at %0.3f ns",
+                                 CHANNEL, launch_ns - core_reset_fall_ns, core_reset_sync_ns - core_reset_fall_ns));
+        end
+    endtask
 
     // Our transmitter against the sender rule. We repeat our capture of si_stop and its
     // two synchronizer flops on the same edges. Where an rx_clk edge and a transmit edge

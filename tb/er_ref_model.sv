@@ -318,8 +318,11 @@ package er_ref_model;
 
         // resets
 
+        // The seam outputs stay checked in a core reset. A flit launched before the reset
+        // reaches the transmit stage must still continue what was sent, and the far link
+        // fails any flit launched after that.
         function void core_reset_assert();
-            for (int o = 0; o < 8; o++) output_blind[o] = 1'b1;
+            for (int o = 4; o < 8; o++) output_blind[o] = 1'b1;
             for (int n = 0; n < 4; n++) counted[n].delete();
         endfunction
 

@@ -47,6 +47,13 @@ package er_tb_pkg;
     int  tx_rate_expect [4] = '{0, 0, 0, 0};
     bit  tx_rate_settled [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
     real core_reset_fall_ns = -1.0;
+
+    // The transmit stages launch nothing from their first edge at or after the third
+    // core_clk rising edge of a core reset until its release. Both stand far in the
+    // future until they are known.
+    real core_reset_sync_ns = -1.0;
+    real core_reset_rise_ns = -1.0;
+
     bit  reset_at_half [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
     // Shifting leaves every register undefined until the next reset, so the checks that
@@ -85,6 +92,10 @@ package er_tb_pkg;
     int  tx_pauses = 0;
     longint launch_phase_checks = 0;
     int  rx_reset_seam_checks = 0;
+    longint core_reset_seam_checks = 0;
+    int  core_reset_window_flits = 0;
+    int  core_reset_late_flits = 0;
+    int  core_reset_late_heads = 0;
 
     // mesh side, per port
     flit_t mesh_queue [4][$];
