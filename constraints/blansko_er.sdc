@@ -183,6 +183,30 @@ if {$top_mode eq "shift"} {
         # from scan_clk is not a real path. The testbench checks every tx_clkN
         # low throughout test mode (run test=regs).
         set_false_path -to [get_ports tx_clk*]
+
+        # A partition's registers take scan_clk at its own pin in shift, while
+        # its timing model times rxf_* from the core_clk pin. Flat timing
+        # found rxf_flit launched up to 29 ps earlier against our registers at
+        # FF than the model gives (run t27), so our registers behind rxf_*
+        # hold with 20 ps more in shift.
+        set rxf_paths [find_timing_paths -path_delay min -through [get_pins u_ch*/rxf_*] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set rxf_clock_pins {}
+        foreach path $rxf_paths {
+            set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+            if {![llength $register] || ![string match "*DF*" [get_property $register ref_name]]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $register] {
+                if {[get_property $pin is_register_clock]} {
+                    lappend rxf_clock_pins $pin
+                }
+            }
+        }
+        if {![llength $rxf_clock_pins]} {
+            error "blansko_er.sdc: no register behind the partitions' rxf_* outputs"
+        }
+        set_clock_uncertainty -hold 28 $rxf_clock_pins
     }
 } else {
     # seam receive: valid from 350 ps (850 at half rate) before to as long after
