@@ -47,7 +47,7 @@ check-floorplan-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
 reset-sim:
 	bash scripts/reset_sim.sh
 
-ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad
+ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad ring-loop-mesh ring-loop-switch
 
 # The top's surviving mutant (completing held at 0 while idle) is proved to
 # change no output of its module; the same proof must fail on held at 1.

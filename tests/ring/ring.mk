@@ -2,7 +2,7 @@
 
 RING_SIM_OUT := build/s1/ring
 
-.PHONY: ring-sim ring-sim-drift ring-sim-bad ring-sim-lock
+.PHONY: ring-sim ring-sim-drift ring-sim-bad ring-sim-lock ring-loop-mesh ring-loop-switch ring-loop-extra ring-loop-fifo
 
 # one run that must reach the case and then deliver every packet: name, plusargs
 define ring_pass_run
@@ -84,3 +84,48 @@ ring-sim-lock:
 	patch -s -d $(RING_SIM_OUT)/old -p1 < tests/cases/ring_old_stop_rule.patch
 	$(call ring_lock_run,mixed_rate,+hops=6 +fill=0 +open=0 +half=1 +phase=0.87)
 	$(call ring_lock_run,mixed_length,+hops=6 +fill=0 +open=0 +short=50)
+
+# One bridge with channels 0 and 1 joined into a loop. Mesh inputs 0 and 1 enter
+# packets of dx 1 to 15, and every packet leaves the bridge on mesh port 0 or 1
+# after each crossing. The die's mesh takes it back in on mesh input 3 or 2
+# into places of 9 flits, so the loop runs through the ejection and injection
+# queues. The first run has 200 packets from each input and a mesh path of 7
+# places, the second 80 from each and 23 places. Counted in flits, the queues
+# lock the first run (loop_queues_count_flits.patch).
+ring-loop-mesh: export RING_SIM_BENCH := loop
+ring-loop-mesh:
+	mkdir -p $(RING_SIM_OUT)
+	$(call ring_pass_run,loop_mesh_7,+case=mesh +places=7 +nine=50 +seed=1)
+	$(call ring_pass_run,loop_mesh_23,+case=mesh +places=23 +nine=20 +seed=6 +packets=80)
+	$(call ring_bad_run,loop_queues_flits,loop_queues_count_flits.patch,+case=mesh +places=7 +nine=50 +seed=1,nothing moved)
+
+# The same loop with the receive inputs turning packets straight round, channel
+# 1 at half rate and channel 0 switched between the rates every 100 to 400
+# cycles, with one-flit packets. A stop pulse that meets the pause of a switch
+# lasts the whole pause, and a sender that counts its low cycles toward a
+# steady low lets a fifth packet into the far receive path
+# (loop_restart_low_counted.patch).
+ring-loop-switch: export RING_SIM_BENCH := loop
+ring-loop-switch:
+	mkdir -p $(RING_SIM_OUT)
+	$(call ring_pass_run,loop_switch_1,+case=switch +seed=1)
+	$(call ring_bad_run,loop_restart,loop_restart_low_counted.patch,+case=switch +seed=3,5 packets in the receive path,nothing moved)
+
+# More mesh path sizes, mixes and seeds, outside CI for their run time
+ring-loop-extra: export RING_SIM_BENCH := loop
+ring-loop-extra:
+	mkdir -p $(RING_SIM_OUT)
+	$(call ring_pass_run,loop_mesh_7_fifth,+case=mesh +places=7 +nine=20 +seed=2)
+	$(call ring_pass_run,loop_mesh_1,+case=mesh +places=1 +nine=50 +seed=3 +packets=80)
+	$(call ring_pass_run,loop_mesh_3,+case=mesh +places=3 +nine=20 +seed=4 +packets=80)
+	$(call ring_pass_run,loop_mesh_12,+case=mesh +places=12 +nine=50 +seed=5 +packets=80)
+	$(call ring_pass_run,loop_switch_3,+case=switch +seed=3)
+	$(call ring_pass_run,loop_switch_4,+case=switch +seed=4)
+
+# A plain flit FIFO of 64 flits for the die's mesh, which follows no place
+# rule. The outcome is only shown.
+ring-loop-fifo: export RING_SIM_BENCH := loop
+ring-loop-fifo:
+	mkdir -p $(RING_SIM_OUT)
+	RING_SIM_OUT=$(RING_SIM_OUT)/loop_fifo bash tests/ring/ring_sim.sh +case=mesh +fifo=64 +nine=50 +seed=1 > $(RING_SIM_OUT)/loop_fifo.log 2>&1 || true
+	grep -h "^packets\|RING SIM PASS\|nothing moved" $(RING_SIM_OUT)/loop_fifo.log

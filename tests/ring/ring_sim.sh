@@ -13,13 +13,19 @@ for library in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RV
     python3 scripts/strip_specify.py "$cells/asap7sc7p5t_$library.v" > "$out/$library.v"
 done
 
-# RING_SIM_BRIDGES sets the number of bridges on the ring, 2 unless given
-iverilog -g2012 -o "$out/ring_sim.vvp" -Per_ring_tb.BRIDGES="${RING_SIM_BRIDGES:-2}" \
+# RING_SIM_BENCH=loop takes the one-bridge loop; RING_SIM_BRIDGES sets the
+# number of bridges on the ring, 2 unless given
+if [ "${RING_SIM_BENCH:-ring}" = loop ]; then
+    bench=(tests/ring/er_loop_tb.sv)
+else
+    bench=(-Per_ring_tb.BRIDGES="${RING_SIM_BRIDGES:-2}" tests/ring/er_ring_tb.sv)
+fi
+iverilog -g2012 -o "$out/ring_sim.vvp" \
     "$out"/SEQ_RVT_TT_220101.v "$out"/SIMPLE_RVT_TT_201020.v \
     "$out"/AO_RVT_TT_201020.v "$out"/INVBUF_RVT_TT_201020.v \
     model/fakeregfile_128x64.v \
     "$rtl_root"/lib/*.v "$rtl_root"/channel/*.v "$rtl_root"/top/*.v \
-    tests/ring/er_ring_tb.sv
+    "${bench[@]}"
 
 vvp -n "$out/ring_sim.vvp" "$@" | tee "$out/ring_sim.log"
 grep -q "^RING SIM PASS" "$out/ring_sim.log"
