@@ -623,6 +623,11 @@ Function runs
      - ``make ring-sim ring-sim-drift ring-sim-lock ring-sim-bad``
      - 11 runs drain; the earlier rule locks twice; 5 broken variants caught
      - :doc:`c14_t23_place_rule`
+   * - w02
+     - ``f25ce5e``, RTL of ``e3b4a4a`` and of ``rtl-mend`` ``9565c87``
+     - ``make ring-loop-mesh ring-loop-switch ring-loop-extra ring-loop-fifo``
+     - both loops stop on ``e3b4a4a``; on the mend 10 runs drain and both broken designs fail
+     - :doc:`w02_joined_loop`
    * - p02
      - ``130caa1``
      - ``make model`` and ``make model-findings`` under the place rule
