@@ -626,7 +626,7 @@ Function runs
    * - w02
      - ``f25ce5e``, RTL of ``e3b4a4a`` and of ``rtl-mend`` ``9565c87``
      - ``make ring-loop-mesh ring-loop-switch ring-loop-extra ring-loop-fifo``
-     - both loops stop on ``e3b4a4a``; on the mend 10 runs drain and both broken designs fail
+     - both loops stop on ``e3b4a4a``; on the mend 11 runs drain and both broken designs fail
      - :doc:`w02_joined_loop`
    * - p02
      - ``130caa1``

@@ -363,8 +363,10 @@ module er_loop_tb;
     // The die's mesh from port 0 to mesh input 3 and from port 1 to mesh input 2. A head
     // is taken only into a free place of 9 flits, held until the tail has gone into the
     // mesh input, and a packet is offered only once it is whole, so its flits go back to
-    // back. With mesh_fifo set the path is a plain flit FIFO of that depth instead.
-    // Packets whose dx has reached 0 leave for their endpoint and take no place.
+    // back. With no places the port is wired to the mesh input, and with mesh_fifo set
+    // the path is a plain flit FIFO of that depth instead. Packets whose dx has reached 0
+    // leave for their endpoint and take no place.
+    bit          direct;
     int          path_used [2];
     int          path_whole [2];
     int          path_most [2];
@@ -395,6 +397,7 @@ module er_loop_tb;
             logic [65:0] expected;
             int          number;
             bit          free;
+            bit          passing;
 
             // a flit taken from moP at the last edge
             if (intake_taking) begin
@@ -417,14 +420,14 @@ module er_loop_tb;
                             check_fail(TRAFFIC, $sformatf("port %0d: packet %0d for endpoint %0d left here", p, number, ep_of[number]));
                         else if (!intake_local && test_case != "mesh")
                             check_fail(TRAFFIC, $sformatf("port %0d: packet %0d left with dx %0d", p, number, f[4:0]));
-                        if (!intake_local && !mesh_fifo) path_used[p]++;
+                        if (!intake_local && !mesh_fifo && !direct) path_used[p]++;
                     end
                 end
                 if (intake_number >= 0) begin
                     expected = packet_flit(intake_number, intake_index, int'(f[4:0]));
                     if (f !== expected)
                         check_fail(TRAFFIC, $sformatf("port %0d: packet %0d flit %0d is %h, expected %h", p, intake_number, intake_index, f, expected));
-                    if (!intake_local) path.push_back(f);
+                    if (!intake_local && !direct) path.push_back(f);
                     intake_index++;
                     if (intake_index == length_of[intake_number]) begin
                         if (intake_local) begin
@@ -432,7 +435,7 @@ module er_loop_tb;
                             delivered_count++;
                             order_check(intake_number);
                             last_delivery_ns = $realtime;
-                        end else begin
+                        end else if (!direct) begin
                             path_lengths.push_back(length_of[intake_number]);
                             path_whole[p]++;
                         end
@@ -460,12 +463,18 @@ module er_loop_tb;
             else if (mo_valid[p] && mo_flit[p][64] && mo_flit[p][4:0] == 5'd0) free = 1'b1;
             else if (mesh_fifo) free = path.size() < mesh_fifo;
             else free = path_used[p] < mesh_places;
+            passing = direct && !(intake_number >= 0 ? intake_local : mo_flit[p][4:0] == 5'd0);
+            if (passing) free = mi_ready[TARGET];
             mo_ready[p] <= free;
             intake_taking = free && mo_valid[p];
             intake_flit = mo_flit[p];
 
             // offer for the next edge
-            if (path_whole[p] > 0 || offer_index > 0) begin
+            if (passing) begin
+                mi_valid[TARGET] <= mo_valid[p];
+                mi_flit[TARGET] <= mo_valid[p] ? mo_flit[p] : 66'd0;
+                offer_taking = 1'b0;
+            end else if (path_whole[p] > 0 || offer_index > 0) begin
                 mi_valid[TARGET] <= 1'b1;
                 mi_flit[TARGET] <= path[0];
                 offer_taking = mi_ready[TARGET];
@@ -645,6 +654,7 @@ module er_loop_tb;
         if (test_case == "switch" && !$test$plusargs("nine=")) nine_percent = 0;
         if (test_case == "switch" && !$test$plusargs("packets=")) packets_per_source = 120;
         if (test_case == "switch" && !$test$plusargs("drain=")) drain_bound_ns = 200000.0;
+        direct = mesh_places == 0 && mesh_fifo == 0;
         packet_count = 2 * packets_per_source;
         if (packet_count > PACKET_LIMIT) packet_count = PACKET_LIMIT;
         void'($urandom(seed));

@@ -111,11 +111,13 @@ ring-loop-switch:
 	$(call ring_pass_run,loop_switch_1,+case=switch +seed=1)
 	$(call ring_bad_run,loop_restart,loop_restart_low_counted.patch,+case=switch +seed=3,5 packets in the receive path,nothing moved)
 
-# More mesh path sizes, mixes and seeds, outside CI for their run time
+# More mesh path sizes, mixes and seeds, outside CI for their run time. With 0
+# places the mesh ports are wired straight to the mesh inputs.
 ring-loop-extra: export RING_SIM_BENCH := loop
 ring-loop-extra:
 	mkdir -p $(RING_SIM_OUT)
 	$(call ring_pass_run,loop_mesh_7_fifth,+case=mesh +places=7 +nine=20 +seed=2)
+	$(call ring_pass_run,loop_mesh_direct,+case=mesh +places=0 +nine=50 +seed=9)
 	$(call ring_pass_run,loop_mesh_1,+case=mesh +places=1 +nine=50 +seed=3 +packets=80)
 	$(call ring_pass_run,loop_mesh_3,+case=mesh +places=3 +nine=20 +seed=4 +packets=80)
 	$(call ring_pass_run,loop_mesh_12,+case=mesh +places=12 +nine=50 +seed=5 +packets=80)
