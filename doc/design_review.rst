@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan and requirements added
-cases S1 to S5. Each row gives the failing case, its severity, the fix in the
+cases S1 to S5, and faults found later in the RTL and the top's constraints
+(S6 to S9) are kept in the same table, since their fixes change the plan. Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``) and described in :doc:`verification`.
 
@@ -186,3 +187,53 @@ Second reading
      - serious
      - Captured ``si_stop`` and its synchronizer reset to 1.
      - ``test=reset_rx`` (far receiver holds stop through our receive reset).
+   * - S6
+     - A core reset at half rate: the escape stage's write side is reset on
+       ``core_clk`` up to two transmit cycles before its read side, which
+       meanwhile sees old entries as full and launches them, heads among
+       them, 1 to 4 ns after ``core_rst_n`` falls. The far die frames an old
+       head as a new packet.
+     - serious
+     - Fixed in the RTL. The transmit stage sends nothing, pads included, and
+       holds ``soN_stop`` high from the edge at which the core side's
+       synchronized reset arrives.
+     - ``test=reset_core``: ten resets at random phases after idle seams at
+       both rates and two during a packet at half rate, every seam output
+       judged by its launch time; it fails on the earlier RTL with old flits
+       launched after the third ``core_clk`` edge.
+   * - S7
+     - The ring closes through the die's mesh. Counted in flits, the ejection
+       and injection queues break their free space into pieces smaller than
+       a maximum packet, and a loop of two channels through a mesh path locks
+       with one- and nine-flit packets mixed (R2 in another part of the ring).
+     - serious
+     - Fixed in the RTL and the interface. Both queues count 14 places of one
+       maximum packet, an ejection output grants by class like a transmit
+       output, and the die's mesh between an ejection port and the next
+       through input keeps places too (:doc:`interface`, *Mesh ports*).
+     - ``make ring-loop-mesh``: one top with channels 0 and 1 joined, the
+       mesh path modelled with 7 and 23 places, drains every run; the earlier
+       queues lock it (patch). ``make ring-loop-extra`` adds other sizes and a
+       direct connection. A mesh path counted in flits still locks
+       (``make ring-loop-fifo``), which is why the interface requires places.
+   * - S8
+     - A far receiver's stop pulse runs on our forwarded clock, so a pulse that
+       meets our rate-switch pause lasts the pause. The far synchronizer turns
+       it into a low of about 6 ns, which our sender, now at full rate, takes
+       for a steady low, and two heads enter one place.
+     - serious
+     - Fixed in the RTL. Low cycles count toward a steady low only from 11
+       transmit cycles after a forced stop or a reset ends.
+     - ``make ring-loop-switch``: the joined loop with channel 1 at half rate
+       and channel 0 switched 80 times under one-flit traffic drains with at
+       most 4 packets in each receive path; without the guard (patch) a fifth
+       packet enters and the loop stops.
+   * - S9
+     - In shift a partition's registers take ``scan_clk`` at its own pin, while
+       its timing model times ``rxf_*`` from the ``core_clk`` pin. The top's
+       sign-off on the models gave ``rxf_flit`` into ``u_rxN.hold_data``
+       +27.2 ps of hold at FF, and flat timing -1.6 ps.
+     - moderate
+     - The top's shift constraints give the registers behind ``rxf_*`` 20 ps
+       more hold uncertainty, so the top's hold repair covers the difference.
+     - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).

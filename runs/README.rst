@@ -624,7 +624,7 @@ Function runs
      - 11 runs drain; the earlier rule locks twice; 5 broken variants caught
      - :doc:`c14_t23_place_rule`
    * - w02
-     - ``f25ce5e``, RTL of ``e3b4a4a`` and of ``rtl-mend`` ``9565c87``
+     - ``f25ce5e``, RTL of ``e3b4a4a`` and of ``9565c87``
      - ``make ring-loop-mesh ring-loop-switch ring-loop-extra ring-loop-fifo``
      - both loops stop on ``e3b4a4a``; on the mend 11 runs drain and both broken designs fail
      - :doc:`w02_joined_loop`

@@ -40,7 +40,7 @@ switches, and then nothing moves::
     channel 1: so_stop 1 esc_free 0 places 4 (packets 4, flits 3) stop request 1 skid 0
     RING SIM FAIL at 32636.5 ns: 90 of 240 packets delivered; nothing moved on the loop for 2000 ns
 
-On ``rtl-mend`` at ``9565c87`` every run drains and both broken designs fail.
+On ``9565c87`` every run drains and both broken designs fail.
 
 =====================  ================  ============================  ==============================
 Run                    Settings          ``e3b4a4a``                   ``9565c87``
