@@ -234,6 +234,6 @@ Second reading
        sign-off on the models gave ``rxf_flit`` into ``u_rxN.hold_data``
        +27.2 ps of hold at FF, and flat timing -1.6 ps.
      - moderate
-     - The top's shift constraints give the registers behind ``rxf_*`` 20 ps
+     - The top's shift constraints give the registers behind ``rxf_*`` 12 ps
        more hold uncertainty, so the top's hold repair covers the difference.
      - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).

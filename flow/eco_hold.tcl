@@ -15,6 +15,14 @@ set ::clock_tree_built 1
 read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 hold_seam_outputs
+
+# rxf_pop takes 65% of the period at full rate. A hold buffer on it in shift
+# costs full-rate setup that this session does not see (c19: 29.5 ps on
+# rxf_pop, then -25.5 ps at SS), and its shift hold here counts from an input
+# delay of 0, where the top drives it through its receive inputs' logic.
+if {$::design eq "er_channel"} {
+    set_false_path -hold -from [get_ports rxf_pop]
+}
 set_placement_rc
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
