@@ -113,7 +113,7 @@ reason = "scan flops are swapped in and stitched into the 12 chains after placem
 # last ring_clk flop by place, which differs between layouts.
 [[crossing]]
 scheme = "other"
-from = ["u_rx_capture.*", "u_skid.*", "u_fifo.*", "u_ring_node.*"]
+from = ["u_skid.*", "u_fifo.*", "u_ring_node.*"]
 to = ["scan_out"]
 modes = ["full", "half"]
 reason = "chain ends on receive-path and ring flops reach scan_out, which the tester reads only in shift mode; the chains are stitched by place, so which flop ends a chain moves with the layout (a ring node flop in c14 and c18, u_skid.read_select in c19)"
