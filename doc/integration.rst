@@ -10,8 +10,11 @@ partition) and runs t20 and t21 (the top's build and its sign-off), on the flow
 of commit ``332a9de``. That design has the escape ring's lock. The current RTL
 fixes it with the stop counted in places, which adds the partition pin
 ``rxf_done`` and changes the seam's stop rules; the pins, the seam rules and
-the open items below are those of the current RTL. The last layout, runs c18
-and t27 on commit ``96a1ffe``, gives SIGNOFF PASS at both levels. The figures
+the open items below are those of the current RTL. The last layout that gives
+SIGNOFF PASS at both levels is that of runs c18 and t27 on commit ``96a1ffe``,
+before the mends of the seam and the queues. The layout of the current RTL,
+runs c20 and t28 on commit ``4bf8b88``, passes at the partition and fails at
+the top on the seam outputs' hold window. The figures
 below are those of release 1.1 unless a run is named. Figures marked *estimate*
 rest on the SRAM's typical-only model (see *Estimates* below).
 
@@ -398,16 +401,22 @@ Open items
 ================================  =========================================================================
 Item                              State
 ================================  =========================================================================
-flat shift hold                   The top of this RTL signs off (t27, setup +20.0 ps at SS). Flat timing
-                                  across both levels misses hold by 1.6 ps at FF in shift on 4 endpoints
-                                  from ``u_ch2``'s FIFO register into ``u_rx2``, where the partition's
-                                  views give +27.2 ps. See ``runs/c15_t27_receive_budget.rst``.
+seam output window (top)          t28 misses the hold side of the ``soN`` window at SS by 14.2 ps on 268
+                                  endpoints. The partition's forwarded clock comes 182.4 ps after its seam
+                                  flops (154.5 ps in t27). See ``runs/c19_t28_rtl_mend.rst``.
+flat shift hold                   Flat timing across both levels misses hold by 1.2 ps at FF in shift on 3
+                                  endpoints from ``u_ch1``'s FIFO register into ``u_rx1`` (t28), where the
+                                  partition's views are kinder. The top's shift constraints add 12 ps of
+                                  hold uncertainty behind ``rxf_*``, which was too little.
+SLVT share (partition)            c20 has 26.1% SLVT cells against at most 25%.
 escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
                                   Rings of two bridges drain at full, half and mixed rates, with mixed
-                                  lengths and with one clock 0.2% slow. Not covered: rate switches and
-                                  resets during ring traffic, and rings of more than three bridges.
+                                  lengths and with one clock 0.2% slow, and one top looped on itself
+                                  drains through a mesh path that keeps places and across rate switches.
+                                  Not covered: resets during ring traffic, and rings of more than three
+                                  bridges.
                                   One-flit streams across the seam run at 166 flits per 1000 cycles.
-mutant 103 of the top             It survives the sign-off run, whose own proof times out. ``make
+mutant 101 of the top             It survives the sign-off run, whose own proof times out. ``make
                                   mutant-proof`` proves that it changes no output of its module.
 repeatability                     Builds repeat at the flow's pinned thread count since commit
                                   ``8863c47`` put lists of database handles in name order. Three builds

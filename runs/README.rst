@@ -571,6 +571,39 @@ standard-cell area without taps and fill.
      - SIGNOFF PASS, 29 checks; 30 with ``--release``
      - 43,767 cells
      - :doc:`c15_t27_receive_budget`
+   * - c19
+     - er_channel
+     - ``78b0c04``, a clone whose ``build/`` started empty at ``746c87d``
+     - sign-off (stopped)
+     - -25.5 / -25.5 / met at sign-off; +3.2 routed
+     - -437 / -437
+     - +6.8 ps before the shift ECO
+     - 0
+     - slack and crossings fail
+     - 22,476 cells
+     - :doc:`c19_t28_rtl_mend`
+   * - c20
+     - er_channel
+     - ``94e5155``, the clone of c19; sign-off configuration of ``4bf8b88``
+     - sign-off
+     - +3.8 / +3.8 / +4222 at sign-off
+     - 0 / 0
+     - +3.1 ps (SS, seam output window)
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - 22,475 cells
+     - :doc:`c19_t28_rtl_mend`
+   * - t28
+     - blansko_er
+     - ``94e5155``, the clone of c19
+     - sign-off
+     - +16.7 after the ECO; +20.2 at global route
+     - 0 / 0
+     - -14.2 ps (SS, seam output window); flat -1.2 ps (shift, FF)
+     - 0
+     - SIGNOFF FAIL (slack), 28 checks passed
+     - 45,366 cells
+     - :doc:`c19_t28_rtl_mend`
 
 Function runs
 -------------

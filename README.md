@@ -12,33 +12,35 @@ full rate, half rate and scan shift.
 
 ![The routed top](doc/images/blansko_er_routed.png)
 
-The routed top of run t27, 256.6 x 179.55 um: the four partitions under the
+The routed top of run t28, 256.6 x 179.55 um: the four partitions under the
 seam pins with their seam buffer rows above them, the eight SRAMs upright in
 the band below, the mesh ports on the south edge and the pass-through bus
 west and east.
 
-**Status.** The design is not signed off while flat timing, one of the
-project's own sign-off scripts, misses shift hold (see *Open* below). One
-clone of commit `96a1ffe` with an empty `build/` ran `make -j3 signoff`:
-SIGNOFF PASS for `er_channel` (run c18, 27 checks) and for `blansko_er` (run
-t27, 29 checks). `make release handoff` on the same clone
-gave SIGNOFF PASS with `--release` at both levels (28 and 30 checks) and
-wrote the hand-off views. The RTL has the fix for the escape ring's lock
-through its receive paths (S1): a receive path is counted in places of one
-maximum packet, packets cross the seam whole, the top returns a place with
-`rxf_done` once it has taken the tail, and the stop offers the last free
-place with a 2-cycle pulse. The top's setup miss of t23 (-54.0 ps) is closed:
-the partition's `rxf_flit`, `rxf_valid` and `rxf_reset` now get 80% of the
-cycle for the top, the partition takes the routed-database ECO stages, the
-route stage repairs again after its incremental route, and the SRAM clock
-buffers stand on the grid's straps. The record is
-[runs/c15_t27_receive_budget.rst](runs/c15_t27_receive_budget.rst).
+**Status.** The design is not signed off. The top's sign-off fails on the
+seam outputs' hold window, and two of our own targets are missed. Commit
+`4bf8b88` holds the RTL with the mends of the seam and the queues (design
+review S6 to S8): a core reset sends nothing until the pads, the ejection and
+injection queues count places of one maximum packet, and a sender counts no
+stop low cycles toward a steady low until 11 cycles after a rate switch or a
+reset. One clone whose `build/` started empty at `746c87d` built it, each
+later commit rerunning the stages whose inputs changed, and the sign-off
+targets were then run one by one on that build
+([runs/c19_t28_rtl_mend.rst](runs/c19_t28_rtl_mend.rst)):
 
-Open: flat timing across both levels misses hold by 1.6 ps at FF in shift
-on 4 endpoints (`u_ch2`'s FIFO output register into `u_rx2.hold_data`),
-where the sign-off on the partition's views gives +27.2 ps; mutant 103 of
-the top survives the tool's run (proved equivalent by our own check). Both
-are in [signoff/pending](signoff/pending). One-flit streams across the seam
+- `er_channel` (run c20): SIGNOFF PASS, 27 checks.
+- `blansko_er` (run t28): SIGNOFF FAIL on `slack`. The seam outputs miss
+  their hold window at SS by 14.2 ps (268 of 895 endpoints), since the
+  partition's forwarded clock now comes 182.4 ps after its seam flops, where
+  t27 had 154.5 ps. The cause inside the partition is not yet found.
+- Flat timing misses shift hold at FF by 1.2 ps on 3 endpoints.
+- The partition's SLVT share is 26.1% of cells against at most 25%.
+
+The last layout with SIGNOFF PASS at both levels is that of `96a1ffe` (c18 and
+t27), whose RTL has the three faults that these mends remove. The open items
+are in [signoff/pending](signoff/pending), with a new surviving mutant of the
+top (29, in the wait bound that the ejection outputs now share), which has no
+test yet. One-flit streams across the seam
 run at 166 flits per 1000 cycles against the requirement's one flit per cycle,
 since the stop rule allows two heads in any 11 transmit cycles (750 and 500
 before the place rule).
@@ -49,37 +51,35 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c18 and t27 are the partition and the
-top of one clone of `96a1ffe` (`make -j3 signoff`, then `make release
-handoff`). The bench figures come from the same runs; the RTL is that of
-`2f97f33` and later.
+typical-only model and are estimates. c20 and t28 are the partition and the
+top of commit `4bf8b88`, built in one clone as described under *Status*; the
+bench figures come from c20's sign-off run on the same RTL.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c18 `96a1ffe` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c18 `96a1ffe` | met |
-| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c18 `96a1ffe` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
-| Escape ring with receive paths | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); the earlier rule locks (`make ring-sim-lock`) | `3eeb396` | met in simulation and the models; rate switches during ring traffic not covered |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 495 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,198 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c18 `96a1ffe` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c18 `96a1ffe` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with `--release`): setup +2.8 ps (SS, `rxf_reset` output), hold +22.9 ps (shift, FF); DRC and LVS pass; 0 router violations | c18 `96a1ffe` | closed |
-| Partition IR drop, power | at most 1% a level | 0.33% (VDD), 0.34% (VSS); 12.81 mW on the workload at TT | c18 `96a1ffe` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.5% / 97.7%; 100% (30 of 30) and 100% (20 of 20) | c18 `96a1ffe` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`): setup +20.0 ps at SS in full and half rate, +17.7 ps at FF; hold +14.7 ps (SS), +17.2 ps (FF), +27.2 ps in shift (FF); electrical, DRC, LVS, crossings, IR pass | t27 `96a1ffe` | closed |
-| Top IR drop | at most 1% a level | passes the sign-off item (estimate); t26 had 1.03% on VSS at an SRAM clock buffer before the buffers moved onto the straps | t27 `96a1ffe` | met |
-| Top coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% / 98.8%; 100% (30 of 30) and 95% (19 of 20; mutant 103 listed) | t27 `96a1ffe` | met |
-| Top routing | no overflow, no violations | 0 overflow at global route, 0 router violations in routing and in the routed ECO | t27 | met |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup +7.2 ps (SS, full); hold met except shift at FF: -1.6 ps, 4 endpoints (`u_ch2` FIFO register to `u_rx2.hold_data`) | t27 `96a1ffe` | open |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 377.4 ps; skew among registers 66.2 ps at SS (56.0 at FF); 163.0 to 164.3 ps to the partition pins, 173.4 to 176.0 ps inside | t27 `96a1ffe` | met |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 229.9 to 232.4 ps at full rate (SS); skew 20.3 to 21.5 ps; seam flops within 6.0 ps | t27 `96a1ffe` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 154.7 to 155.0 ps, skew 17.0 to 17.1 ps (SS) | t27 `96a1ffe` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2) | c18 `96a1ffe` | met |
-| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t27 `96a1ffe` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,533 at synthesis; 22,327 / 43,767 in the final layouts | c18, t27 | within the partition's limit |
-| SLVT share | at most 25% | partition 22.0%, top 7.7% of standard cells | c18, t27 | met |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c20 `4bf8b88` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c20 `4bf8b88` | met |
+| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c20 `4bf8b88` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
+| Escape ring, no lock | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); one top looped on itself drains through a mesh path that keeps places and across 80 rate switches (`make ring-loop-mesh ring-loop-switch`); the earlier rules lock (`make ring-sim-lock`, and the loop's broken variants) | `4bf8b88` | met in simulation and the models; a mesh path counted in flits still locks, which the interface rules out |
+| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c20 `4bf8b88` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 493 ps (SS) and 497 ps (FF), `tx_clk` 500 and 496 ps; 3,356 and 3,024 flits checked, none lost or doubled | `make rate-switch-gls`, c20 `4bf8b88` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c20 `4bf8b88` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.8 ps (SS, `rxf_reset` output), hold +3.1 ps (SS, `so_data` output window); DRC and LVS pass; 0 router violations | c20 `4bf8b88` | closed |
+| Partition IR drop, power | at most 1% a level | 0.30% (VDD), 0.35% (VSS); 12.84 mW on the workload at TT | c20 `4bf8b88` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c20 `4bf8b88` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `slack` failed: the seam outputs' hold window at SS misses by 14.2 ps in full and half rate (268 of 895 endpoints); setup +16.8 ps at SS (full and half), hold +21.2 ps (FF), +27.4 ps in shift (FF); electrical, DRC, LVS, crossings, IR (0.65% VDD, 0.63% VSS, estimate) pass; coverage 99.5% / 99.1%, mutants 29 of 30 and 19 of 20 | t28 `4bf8b88` | open |
+| Top routing | no overflow, no violations | 0 router violations in routing and in the routed ECO; global route setup +20.2 ps after one repair round | t28 `4bf8b88` | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +5.8 ps (SS, full); hold met except shift at FF: -1.2 ps, 3 endpoints (`u_ch1` FIFO register to `u_rx1.hold_data`) | t28 `4bf8b88` | open |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 384.7 ps; skew among registers 66.6 ps at SS (51.8 at FF); 173.6 to 179.1 ps to the partition pins, 166.6 to 169.5 ps inside | t28 `4bf8b88` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 229.1 to 232.0 ps at full rate (SS); skew 28.2 to 29.5 ps; seam flops within 6.0 ps | t28 `4bf8b88` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 156.5 to 156.8 ps, skew 18.6 ps (SS) | t28 `4bf8b88` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement | c20 `4bf8b88` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t28 `4bf8b88` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,475 / 45,366 in the final layouts | c20, t28 | within the partition's limit |
+| SLVT share | at most 25% of cells | partition 26.1% (5,858 of 22,475), top 7.5% | c20, t28 | missed at the partition |
 
-The figures of release 1.1 (c13 and t22, the design before the place rule) are
-in the runs table.
+The figures of release 1.1 (c13 and t22, the design before the place rule) and
+of c18 and t27 are in the runs table.
 
 ## Using it
 
@@ -98,6 +98,7 @@ those tools is read.
 | `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 12 minutes); `make model-findings` rebuilds their counterexamples |
 | `make ring-sim ring-sim-drift ring-sim-lock ring-sim-bad` | rings of two bridges in Icarus: the runs that must drain, the drift runs, the earlier rule's locks and the broken variants that must be caught |
+| `make ring-loop-mesh ring-loop-switch` | one top with channels 0 and 1 joined into a loop in Icarus: through a mesh path that keeps places, and with one channel switched between the rates; each with a broken variant that must fail (`ring-loop-extra` and `ring-loop-fifo` add runs outside CI) |
 | `make reset-sim` | the four-state reset simulation |
 | `make release` | `signoff run --release` on both final layouts |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (see *Release 1.1*) |
@@ -110,7 +111,7 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. CI has not yet been run on the commit that this README signs off.
+minutes. `.ci/run` passed on commit `4bf8b88`, the commit of runs c20 and t28, in a clean clone with an empty HOME, in 1,540 s on a machine busy with the top's flow. Later commits change documents, run records and `signoff/pending` only.
 
 ## Release 1.1
 
@@ -119,8 +120,8 @@ the current commit is not a release. Release 1.1 is the design and flow of
 commit `332a9de`, built as described
 under *Status* (runs c12 and t21). Its RTL and design are those of release
 1.0 (commit `5e2ef04`, runs c10 and t17); the flow now repeats its builds, and
-`make signoff` orders the two sign-off runs. Later commits change documents,
-run records and the protocol models only.
+`make signoff` orders the two sign-off runs. Later commits change the RTL, the
+constraints and the flow, and none of them is a release.
 
 | Level | `make signoff` | `signoff run --release` |
 |---|---|---|
@@ -164,6 +165,8 @@ The RTL was frozen at commit `6cc3690`, and releases 1.0 and 1.1 were built
 from it. The place rule changed it after the freeze, for the ring's lock that
 `make ring-sim-lock` shows and the protocol models find (review item S1), in
 commits `76dc949` to `2f97f33`. Runs c14 to c18 and t23 to t27 are built from that RTL.
+The mends of the seam and the queues (review items S6 to S8) changed it again in
+commit `746c87d`, and runs c19, c20 and t28 are built from that RTL.
 
 Build results go to `build/`, which is never committed.
 
