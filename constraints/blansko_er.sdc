@@ -188,8 +188,8 @@ if {$top_mode eq "shift"} {
         # its timing model times rxf_* from the core_clk pin. Flat timing
         # found rxf_flit launched up to 29 ps earlier against our registers at
         # FF than the model gives (run t27), so our registers behind rxf_*
-        # hold with 12 ps more in shift, which with the ECO's 30 ps of hold
-        # margin leaves about 13 ps across both levels.
+        # hold with 20 ps more in shift. With 12 ps more, flat timing still
+        # missed shift hold at FF by 1.2 ps on three of them (run t28).
         set rxf_paths [find_timing_paths -path_delay min -through [get_pins u_ch*/rxf_*] \
             -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
         set rxf_clock_pins {}
@@ -207,7 +207,7 @@ if {$top_mode eq "shift"} {
         if {![llength $rxf_clock_pins]} {
             error "blansko_er.sdc: no register behind the partitions' rxf_* outputs"
         }
-        set_clock_uncertainty -hold 20 $rxf_clock_pins
+        set_clock_uncertainty -hold 28 $rxf_clock_pins
     }
 } else {
     # seam receive: valid from 350 ps (850 at half rate) before to as long after

@@ -162,8 +162,6 @@ if {$design eq "er_channel"} {
     [$forward_delay findITerm A] connect $seam_net
     [$forward_delay findITerm Y] connect $forward_net
     move_pin $forward_nor A $forward_net
-    $forward_delay setLocation {*}[$forward_nor getLocation]
-    $forward_delay setPlacementStatus PLACED
 
     # The port gets a buffer of its own. Its 20 ps move the forwarded clock's
     # edge towards the middle of the window, where the data had 20 ps more
@@ -175,8 +173,27 @@ if {$design eq "er_channel"} {
     move_pin $forward_nor Y $nor_net
     [$port_buffer findITerm A] connect $nor_net
     [$port_buffer findITerm Y] connect $port_net
-    $port_buffer setLocation {*}[$forward_nor getLocation]
-    $port_buffer setPlacementStatus PLACED
+
+    # The delay cell abuts the NOR on its left and the port buffer on its
+    # right, in the NOR's row, and the three stay FIRM, so that legalizing
+    # moves their neighbours instead. Placed on the NOR, the delay cell was
+    # legalized 9.3 um away; its HB1xp67 then drove 3.8 fF at 89.5 ps of slew,
+    # and the forwarded clock's edge came 182.4 ps after the seam flops at SS
+    # against 154.5 in c18 (run t28); abutted on c20's placed database, it came 36 ps sooner.
+    lassign [$forward_nor getLocation] nor_x nor_y
+    set delay_x [expr {$nor_x - [[$forward_delay getMaster] getWidth]}]
+    set port_x [expr {$nor_x + [[$forward_nor getMaster] getWidth]}]
+    set core [$block getCoreArea]
+    if {$delay_x < [$core xMin] || $port_x + [[$port_buffer getMaster] getWidth] > [$core xMax]} {
+        error "the forwarded clock's cells do not fit beside u_tx_fwd.u_nor at [microns $nor_x] um"
+    }
+    foreach {inst x} [list $forward_delay $delay_x $port_buffer $port_x] {
+        $inst setLocation $x $nor_y
+        $inst setOrient [$forward_nor getOrient]
+    }
+    foreach inst [list $forward_delay $forward_nor $port_buffer] {
+        $inst setPlacementStatus FIRM
+    }
     global_connect
     puts "seam leaf [$seam_net getName] drives [expr {[llength [$seam_net getITerms]] - 1}] pins"
 }

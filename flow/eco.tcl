@@ -27,6 +27,46 @@ if {[info exists ::env(ECO_APPLY)]} {
     }
     set handle [open $level_dir/eco_summary.txt a]
     report_line $handle "applied $count swaps to [file tail $level_dir]/5_2_route.odb"
+
+    # The recovery's LVT twins were judged in full mode. In half mode the
+    # transmit tree has other latencies, so each is timed again there, on the
+    # same extracted wires, and goes back to SLVT below the margin. A revert
+    # only takes delay out, so no path of full mode loses slack by it.
+    set recovered {}
+    foreach {name master} $eco_swaps {
+        if {[string match "*_ASAP7_75t_L" $master]} {
+            lappend recovered $name
+        }
+    }
+    if {[llength $recovered] > 0} {
+        define_corners SS FF
+        source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+        foreach corner {SS FF} {
+            foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+                read_liberty -corner $corner $lib
+            }
+            read_spef -corner $corner $level_dir/5_3_eco.spef
+        }
+        set ::clock_tree_built 1
+        read_mode_sdc half
+        set_propagated_clock [all_clocks]
+        hold_seam_outputs
+        set ::db [ord::get_db]
+        source $::env(FLOW_DIR)/vt_recover.tcl
+        set reverted 0
+        foreach name [lsort -unique $recovered] {
+            set inst [$block findInst $name]
+            set slack [output_slack $inst]
+            if {$slack ne "" && $slack < $::env(ECO_RECOVER_MARGIN)} {
+                regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+                $inst swapMaster [$::db findMaster ${base}_ASAP7_75t_SL]
+                incr reverted
+            }
+        }
+        report_line $handle [format "half mode: %d of %d recovered cells back to SLVT under %s ps; setup WNS %.1f ps, hold WNS %.1f ps (half, SS and FF)" \
+            $reverted [llength [lsort -unique $recovered]] $::env(ECO_RECOVER_MARGIN) \
+            [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[sta::worst_slack_cmd min] / 1e-12}]]
+    }
     report_vt_mix $handle
     close $handle
     write_db $level_dir/5_3_eco.odb
@@ -158,10 +198,23 @@ report_line $handle [timing_line "after the slew swaps"]
 incr swapped $slew_swaps
 
 report_line $handle "eco: $swapped cells to SLVT in [expr {[clock seconds] - $start}] s"
+
+# Vt recovery (flow/vt_recover.tcl), after the swaps above
+if {$::env(ECO_RECOVER_MARGIN) ne ""} {
+    source $::env(FLOW_DIR)/vt_recover.tcl
+    set before [sta::worst_slack_cmd max]
+    set recover_start [clock seconds]
+    set recovered [vt_recover $block $::env(ECO_RECOVER_MARGIN)]
+    lappend swaps {*}$recovered
+    report_line $handle [format "recovery: %d SLVT cells to LVT of %d with %s ps to spare, %d kept; setup WNS %.1f ps before, %.1f ps after (full, SS and FF), %d s" \
+        [expr {[llength $recovered] / 2}] $::vt_recover_tried $::env(ECO_RECOVER_MARGIN) $::vt_recover_kept \
+        [expr {$before / 1e-12}] [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[clock seconds] - $recover_start}]]
+    report_line $handle [timing_line "after the recovery"]
+}
 close $handle
 
 set out [open $swaps_file w]
-puts $out "# Written by flow/eco.tcl: instance and SLVT master of each swap"
+puts $out "# Written by flow/eco.tcl: instance and new master of each swap, SLVT twins first, then the recovery's LVT twins"
 puts $out "set eco_swaps {"
 foreach {name master} $swaps {
     puts $out "    [list $name $master]"

@@ -55,8 +55,8 @@ ECO_LEVELS := er_channel blansko_er
 # the top's own clock pins on the built tree, ahead of a full-rate hold repair
 CTS_TOP_SCRIPT_blansko_er := $(FLOW_DIR)/cts_top.tcl
 # The partition's setup closes in the route stage; its ECO swaps cells on
-# failing paths only, since every swap adds to its SLVT share (23.7% after the
-# clock trees, against the limit of 25%).
+# failing paths only, since every swap adds to its SLVT share (28.3% after the
+# clock trees in run c20, against the limit of 25%), and then recovers SLVT below.
 ECO_SETUP_MARGIN_er_channel ?= 0
 ECO_SETUP_MARGIN_blansko_er ?= 15
 ECO_ROUNDS ?= 5
@@ -71,7 +71,14 @@ ECO_HOLD_MARGIN_blansko_er ?= 30
 # nets still over ECO_SLEW_LIMIT at SS after the SLVT ECO get this buffer halfway
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_R
 eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
-eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+# SLVT cells with this much setup slack (ps) after their LVT twin, in full and
+# half mode, take that twin in the ECO (flow/vt_recover.tcl); empty for none.
+# The partition's repairs left 26.1% of its cells in SLVT (run c20), against
+# 25%. The top's share was 7.5% (run t28), so it keeps its cells.
+ECO_RECOVER_MARGIN_er_channel ?= 30
+ECO_RECOVER_MARGIN_blansko_er ?=
+eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+  ECO_RECOVER_MARGIN='$(ECO_RECOVER_MARGIN_$(1))'
 
 ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) SEAM_LEAF_CELL=$(SEAM_LEAF_CELL) FORWARD_DELAY_CELL=$(FORWARD_DELAY_CELL) FORWARD_PORT_CELL=$(FORWARD_PORT_CELL) \
   REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY_$(1)) \
@@ -117,7 +124,7 @@ $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/.route.stamp
 # SLVT swaps on the routed database, for the levels in ECO_LEVELS
 $(FLOW_BUILD)/$(1)/.eco.stamp: FORCE $(FLOW_BUILD)/$(1)/5_2_route.odb
 	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl \
-	  $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) $(eco_settings))
+	  $(FLOW_DIR)/vt_recover.tcl $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) $(eco_settings))
 
 $(FLOW_BUILD)/$(1)/5_3_eco.odb: $(FLOW_BUILD)/$(1)/.eco.stamp
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/eco.log,$(1),$(call route_env,$(1)) $(eco_settings) $(openroad_cmd) $(FLOW_DIR)/eco.tcl)
