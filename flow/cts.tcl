@@ -174,15 +174,17 @@ if {$design eq "er_channel"} {
     [$port_buffer findITerm A] connect $nor_net
     [$port_buffer findITerm Y] connect $port_net
 
-    # The delay cell abuts the NOR on its left and the port buffer on its
-    # right, in the NOR's row, and the three stay FIRM, so that legalizing
-    # moves their neighbours instead. Placed on the NOR, the delay cell was
+    # The delay cell stands left of the NOR and the port buffer right of it,
+    # in the NOR's row, with the two sites between cells that the placement
+    # padding asks for, and the three stay FIRM, so that legalizing moves
+    # their neighbours instead. Placed on the NOR, the delay cell was
     # legalized 9.3 um away; its HB1xp67 then drove 3.8 fF at 89.5 ps of slew,
     # and the forwarded clock's edge came 182.4 ps after the seam flops at SS
-    # against 154.5 in c18 (run t28); abutted on c20's placed database, it came 36 ps sooner.
+    # against 154.5 in c18 (run t28); abutting the NOR on c20's placed database, it came 36 ps sooner.
     lassign [$forward_nor getLocation] nor_x nor_y
-    set delay_x [expr {$nor_x - [[$forward_delay getMaster] getWidth]}]
-    set port_x [expr {$nor_x + [[$forward_nor getMaster] getWidth]}]
+    set gap [expr {2 * $::env(CELL_PAD) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set delay_x [expr {$nor_x - [[$forward_delay getMaster] getWidth] - $gap}]
+    set port_x [expr {$nor_x + [[$forward_nor getMaster] getWidth] + $gap}]
     set core [$block getCoreArea]
     if {$delay_x < [$core xMin] || $port_x + [[$port_buffer getMaster] getWidth] > [$core xMax]} {
         error "the forwarded clock's cells do not fit beside u_tx_fwd.u_nor at [microns $nor_x] um"
