@@ -190,8 +190,9 @@ if {$design eq "er_channel"} {
         error "the forwarded clock's cells do not fit beside u_tx_fwd.u_nor at [microns $nor_x] um"
     }
     foreach {inst x} [list $forward_delay $delay_x $port_buffer $port_x] {
-        $inst setLocation $x $nor_y
+        # orientation first: setOrient flips the cell about its origin
         $inst setOrient [$forward_nor getOrient]
+        $inst setLocation $x $nor_y
     }
     foreach inst [list $forward_delay $forward_nor $port_buffer] {
         $inst setPlacementStatus FIRM
