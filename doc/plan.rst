@@ -190,7 +190,8 @@ Entering and turning heads
 A stream of through packets can hold a stage at zero or one free place for as
 long as it lasts, since a through head needs only one. An entering or turning
 head then never becomes eligible. To bound its wait, each transmit output
-counts the cycles in which a two-place head requests it without a grant. After
+and each ejection output counts the cycles in which a two-place head requests
+it without a grant. Through heads alone never start the count. After
 32 such cycles the output withholds grants to through heads until a two-place
 head is granted or 64 cycles have passed. The counter then restarts. A cycle
 counts whether or not the output is busy, and the count restarts on a

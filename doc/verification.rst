@@ -79,7 +79,10 @@ Run                What it checks
                    far transmitter reset in mid-packet followed by pads
 ``latency``        one head from the seam pins to ``moP``; strict round robin
 ``starve``         an entering packet behind a through stream at a half-rate
-                   output; one-flit packet rates
+                   output; one-flit packet rates; the last free place of every
+                   transmit output; at each ejection output, with every place
+                   taken, a place given back goes at once to through heads
+                   waiting alone (``eject_through_wait_cycles``, bound 24)
 ``regs``           every register of every node, unmapped addresses, frames
                    beyond the last node, then test mode: one head captured on
                    ``scan_clk`` from si0 to mo0, a shift, and a return to

@@ -1389,6 +1389,56 @@ module blansko_er_tb;
                                  target, scoreboard.input_class[waiting], waiting, through, text, plan));
     endtask
 
+    // An ejection output with every place taken, and through heads from one receive input
+    // waiting there with no local head anywhere. Only a local head that has waited 32
+    // cycles may withhold a place from through heads, so each place that the mesh port
+    // gives back goes to the waiting through head at once, however long it has waited,
+    // and the far transmitter gets the receive place back for its next head. Each trial
+    // frees one place at another time after the last grant (figure eject_through_wait_cycles).
+    task automatic eject_through_alone(int port, int waiting, ref int longest);
+        int     offsets [3] = '{50, 30, 70};
+        longint launched;
+        longint taken;
+        int     quiet;
+        int     waited;
+        reg_write(0, 'h20 + waiting, 1);
+        mesh_ready_mode[port] = 2;
+        repeat (30) @(negedge core_clk);
+        send_packets(waiting, 24, 1, 0, 0, port);
+        // launches stop once the queue's places and the receive path are full
+        quiet = 0;
+        launched = far_launched[waiting];
+        for (int w = 0; w < 600 && quiet < 40; w++) begin
+            @(negedge core_clk);
+            if (far_launched[waiting] == launched) quiet++;
+            else begin
+                quiet = 0;
+                launched = far_launched[waiting];
+            end
+        end
+        if (quiet < 40 || far_queue[waiting].size() < 3) begin
+            bench_fail($sformatf("mo%0d held: si%0d launches did not stop with 3 heads left (%0d left)",
+                                 port, waiting, far_queue[waiting].size()));
+        end else begin
+            for (int t = 0; t < 3; t++) begin
+                repeat (offsets[t]) @(negedge core_clk);
+                launched = far_launched[waiting];
+                taken = mesh_taken[port];
+                mesh_ready_mode[port] = 0;
+                while (mesh_taken[port] == taken) @(negedge core_clk);
+                mesh_ready_mode[port] = 2;
+                waited = 0;
+                while (far_launched[waiting] == launched && waited < 200) begin
+                    @(negedge core_clk);
+                    waited++;
+                end
+                if (waited > longest) longest = waited;
+            end
+        end
+        mesh_ready_mode[port] = 0;
+        drain(2000);
+    endtask
+
     task automatic run_starve();
         int  longest;
         int  delivered_before;
@@ -1467,6 +1517,13 @@ module blansko_er_tb;
             for (int n = 0; n < 4; n++) last_place(n, 4, 5);
         end
         drain(1000);
+
+        // through heads alone at a full ejection output, each receive input once
+        longest = 0;
+        for (int p = 0; p < 4; p++) eject_through_alone(p, (p + 3) % 4, longest);
+        $display("FIGURE eject_through_wait_cycles %0d", longest);
+        if (longest > 24)
+            bench_fail($sformatf("a place freed on a full ejection output reached the waiting through head's far transmitter after %0d cycles, bound 24", longest));
         check_quiet();
     endtask
 
