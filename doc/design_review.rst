@@ -234,6 +234,7 @@ Second reading
        sign-off on the models gave ``rxf_flit`` into ``u_rxN.hold_data``
        +27.2 ps of hold at FF, and flat timing -1.6 ps.
      - moderate
-     - The top's shift constraints give the registers behind ``rxf_*`` 12 ps
-       more hold uncertainty, so the top's hold repair covers the difference.
+     - The top's shift constraints give the registers behind ``rxf_*`` 20 ps
+       more hold uncertainty, so the top's hold repair covers the difference
+       (12 ps left flat timing 1.2 ps short in t28).
      - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).
