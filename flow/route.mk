@@ -36,9 +36,14 @@ HOLD_MARGIN ?= 10
 # for routing, where the repair sees full mode alone.
 MODE_HOLD_MARGIN ?= 25
 # The top's shift paths kept 2.4 ps too little hold at FF after routing with
-# 25 (run t03); the partition's met with it.
+# 25 (run t03); the partition's met with it. The top's registers behind the
+# partitions' rxf_* hold with 20 ps more uncertainty in shift (its SDC), which
+# also falls on their scan inputs. With 40 here, the repair stopped at its
+# buffer limit (RSZ-0060, 8,478 buffers, 6,671 endpoints under the margin);
+# 32 keeps those registers at the 60 ps of t28 and the others 8 ps lower, and
+# the routed database's hold ECO repairs shift to 30 ps.
 SHIFT_HOLD_MARGIN_er_channel ?= 25
-SHIFT_HOLD_MARGIN_blansko_er ?= 40
+SHIFT_HOLD_MARGIN_blansko_er ?= 32
 
 # detailed routing keeps its own thread count, whatever NUM_THREADS says
 ROUTE_THREADS := 8
