@@ -402,13 +402,18 @@ Open items
 Item                              State
 ================================  =========================================================================
 seam output window (top)          t28 misses the hold side of the ``soN`` window at SS by 14.2 ps on 268
-                                  endpoints. The partition's forwarded clock comes 182.4 ps after its seam
-                                  flops (154.5 ps in t27). See ``runs/c19_t28_rtl_mend.rst``.
+                                  endpoints, since c20's forwarded clock delay cell lay 9.3 um from its
+                                  NOR. c21 places the two side by side; its own window's hold side has
+                                  +41.7 ps (+3.1 ps in c20). No top has been finished on c21 yet. See
+                                  ``runs/c21_t29_forward_clock.rst``.
 flat shift hold                   Flat timing across both levels misses hold by 1.2 ps at FF in shift on 3
                                   endpoints from ``u_ch1``'s FIFO register into ``u_rx1`` (t28), where the
-                                  partition's views are kinder. The top's shift constraints add 12 ps of
-                                  hold uncertainty behind ``rxf_*``, which was too little.
-SLVT share (partition)            c20 has 26.1% SLVT cells against at most 25%.
+                                  partition's views are kinder. The top's shift constraints now add 20 ps
+                                  of hold uncertainty behind ``rxf_*`` (12 ps in t28); not yet measured on
+                                  a finished top.
+top layout on c21 (t29)           Stopped in the shift hold repairs: at the tree's buffer limit with a
+                                  margin of 40 ps, and with 32 ps in the routed hold ECO (989 buffers),
+                                  whose detailed route had not ended.
 escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
                                   Rings of two bridges drain at full, half and mixed rates, with mixed
                                   lengths and with one clock 0.2% slow, and one top looped on itself

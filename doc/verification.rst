@@ -92,8 +92,8 @@ Run                What it checks
 Results
 -------
 
-From the partition's sign-off run in c14 (commit ``34a11ee``; the bench runs
-on the RTL of that commit, the same in every run of the place rule):
+From the partition's sign-off run c21 (commit ``1c8ed46``; the bench runs on
+the RTL of ``746c87d``):
 
 ===================================  ======  ================================
 Figure                               Value   Bound
@@ -105,6 +105,7 @@ Figure                               Value   Bound
 ``bench_through_single_permille``    166     none; two heads in 12 cycles
 ``bench_entering_single_permille``   166     none; two heads in 12 cycles
 ``bench_far_flits_after_stop``       11      none
+``bench_eject_through_wait_cycles``  14      24
 ===================================  ======  ================================
 
 The one-flit figures were 750 and 500 under the earlier stop rule, before the
@@ -114,9 +115,13 @@ started packet and heads sent before the stop reached it; it was 3 under the
 earlier rule, which stopped inside a packet.
 
 The first mutant run caught the required share with four survivors, each
-answered by a stronger check. The latest run caught 30 of 30 mutants and 19 of
-20 in control logic; the one survivor is listed in the runs table with our
-reading of it.
+answered by a stronger check. The top's run on ``1c8ed46`` (CI) caught 30 of
+30 mutants and 19 of 20 in control logic; the one survivor (101) is listed in
+``signoff/pending`` with our proof that it changes no output. Mutant 29 of
+t28's run, in the wait bound of the ejection outputs, is caught by ``starve``
+since ``d4c4cec``; the bench built by hand on
+``tests/cases/eject_through_counted_as_local.patch`` fails there at 47
+cycles.
 
 Model counterexamples
 ---------------------

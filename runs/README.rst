@@ -604,6 +604,28 @@ standard-cell area without taps and fill.
      - SIGNOFF FAIL (slack), 28 checks passed
      - 45,366 cells
      - :doc:`c19_t28_rtl_mend`
+   * - c21
+     - er_channel
+     - ``3b870da`` for the layout, ``1c8ed46`` for the sign-off (same partition flow)
+     - sign-off
+     - +3.9 / +3.9 / +4191 at sign-off
+     - 0 / 0
+     - +20.0 ps (FF, shift); +41.7 ps on the seam output window (SS)
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - 22,490 cells, 4.5% SLVT
+     - :doc:`c21_t29_forward_clock`
+   * - t29
+     - blansko_er
+     - ``fe3d643``, ``1c8ed46``, ``269a962``
+     - routed hold ECO, not finished
+     - +20.4 at global route; -26.8 routed, +15.5 after the SLVT ECO
+     - 0 / 0
+     - shift: 791 endpoints under 30 ps after routing
+     - 0
+     - 0 router violations in routing; not reached after the hold ECO, whose detailed route had not ended (the run stopped first at the tree's shift hold repair on ``fe3d643``)
+     - 989 hold buffers in the ECO
+     - :doc:`c21_t29_forward_clock`
 
 Function runs
 -------------

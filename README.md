@@ -17,30 +17,44 @@ seam pins with their seam buffer rows above them, the eight SRAMs upright in
 the band below, the mesh ports on the south edge and the pass-through bus
 west and east.
 
-**Status.** The design is not signed off. The top's sign-off fails on the
-seam outputs' hold window, and two of our own targets are missed. Commit
-`4bf8b88` holds the RTL with the mends of the seam and the queues (design
-review S6 to S8): a core reset sends nothing until the pads, the ejection and
-injection queues count places of one maximum packet, and a sender counts no
-stop low cycles toward a steady low until 11 cycles after a rate switch or a
-reset. One clone whose `build/` started empty at `746c87d` built it, each
-later commit rerunning the stages whose inputs changed, and the sign-off
-targets were then run one by one on that build
-([runs/c19_t28_rtl_mend.rst](runs/c19_t28_rtl_mend.rst)):
+**Status.** The design is not signed off. The partition `er_channel` of
+commit `1c8ed46` (run c21) passes its sign-off, with its forwarded clock
+mended and its SLVT share at 4.5%. No top has yet been finished on it: the
+top's run t29 stopped twice in its hold repairs in shift, and the last top
+sign-off, t28 on commit `4bf8b88`, fails on the seam outputs' hold window.
+The RTL is that of `746c87d`, with the mends of the seam and the queues
+(design review S6 to S8): a core reset sends nothing until the pads, the
+ejection and injection queues count places of one maximum packet, and a
+sender counts no stop low cycles toward a steady low until 11 cycles after a
+rate switch or a reset. One clone whose `build/` started empty at `746c87d`
+built the runs, each later commit rerunning the stages whose inputs changed
+([runs/c19_t28_rtl_mend.rst](runs/c19_t28_rtl_mend.rst),
+[runs/c21_t29_forward_clock.rst](runs/c21_t29_forward_clock.rst)):
 
-- `er_channel` (run c20): SIGNOFF PASS, 27 checks.
-- `blansko_er` (run t28): SIGNOFF FAIL on `slack`. The seam outputs miss
-  their hold window at SS by 14.2 ps (268 of 895 endpoints), since the
-  partition's forwarded clock now comes 182.4 ps after its seam flops, where
-  t27 had 154.5 ps. The cause inside the partition is not yet found.
-- Flat timing misses shift hold at FF by 1.2 ps on 3 endpoints.
-- The partition's SLVT share is 26.1% of cells against at most 25%.
+- `er_channel` (run c21, commit `1c8ed46`): SIGNOFF PASS, 27 checks, from
+  one `make -j3 signoff` on that commit. The cause of t28's miss was in the
+  partition: the forwarded clock's delay cell had been legalized 9.3 um from
+  the NOR it drives. It now stands beside it, the path from the seam leaf to
+  the port takes 123.9 ps at SS (161.5 ps in c20), and the partition's own
+  output window has +41.7 ps on its hold side (+3.1 ps in c20). Its ECO puts
+  SLVT cells with 30 ps of setup slack to spare on their LVT twins: 4,842
+  cells, and 4.5% SLVT cells are left (26.1% in c20).
+- `blansko_er` (run t29): not finished. With 20 ps more hold uncertainty in
+  shift behind the partitions' `rxf_*` (12 ps in t28), its shift hold repair
+  on the tree stopped at its buffer limit (commit `fe3d643`); with the
+  repair's margin lowered from 40 to 32 ps (`1c8ed46`), the routed
+  database's hold ECO took 989 buffers, its placement check failed on the
+  padding beside them (mended in `269a962`, which leaves the partition's
+  database unchanged), and its detailed route had not ended when this
+  session closed. The top's window, flat timing and the top's sign-off are
+  therefore not measured on c21.
+- The top's surviving mutant 29 is caught: the bench's `starve` test now
+  checks that a place given back at a full ejection output goes at once to
+  through heads waiting alone (CI's mutant run on `1c8ed46`).
 
 The last layout with SIGNOFF PASS at both levels is that of `96a1ffe` (c18 and
 t27), whose RTL has the three faults that these mends remove. The open items
-are in [signoff/pending](signoff/pending), with a new surviving mutant of the
-top (29, in the wait bound that the ejection outputs now share), which has no
-test yet. One-flit streams across the seam
+are in [signoff/pending](signoff/pending). One-flit streams across the seam
 run at 166 flits per 1000 cycles against the requirement's one flit per cycle,
 since the stop rule allows two heads in any 11 transmit cycles (750 and 500
 before the place rule).
@@ -51,32 +65,33 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c20 and t28 are the partition and the
-top of commit `4bf8b88`, built in one clone as described under *Status*; the
-bench figures come from c20's sign-off run on the same RTL.
+typical-only model and are estimates. c21 is the partition of commit
+`1c8ed46`; t28 is the last finished top, of commit `4bf8b88` on the partition
+c20, built in the same clone as described under *Status*. The bench figures
+come from c21's sign-off run on the RTL of `746c87d`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c20 `4bf8b88` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c20 `4bf8b88` | met |
-| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c20 `4bf8b88` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c21 `1c8ed46` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c21 `1c8ed46` | met |
+| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c21 `1c8ed46` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
 | Escape ring, no lock | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); one top looped on itself drains through a mesh path that keeps places and across 80 rate switches (`make ring-loop-mesh ring-loop-switch`); the earlier rules lock (`make ring-sim-lock`, and the loop's broken variants) | `4bf8b88` | met in simulation and the models; a mesh path counted in flits still locks, which the interface rules out |
-| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c20 `4bf8b88` | met |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 493 ps (SS) and 497 ps (FF), `tx_clk` 500 and 496 ps; 3,356 and 3,024 flits checked, none lost or doubled | `make rate-switch-gls`, c20 `4bf8b88` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c20 `4bf8b88` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.8 ps (SS, `rxf_reset` output), hold +3.1 ps (SS, `so_data` output window); DRC and LVS pass; 0 router violations | c20 `4bf8b88` | closed |
-| Partition IR drop, power | at most 1% a level | 0.30% (VDD), 0.35% (VSS); 12.84 mW on the workload at TT | c20 `4bf8b88` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c20 `4bf8b88` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `slack` failed: the seam outputs' hold window at SS misses by 14.2 ps in full and half rate (268 of 895 endpoints); setup +16.8 ps at SS (full and half), hold +21.2 ps (FF), +27.4 ps in shift (FF); electrical, DRC, LVS, crossings, IR (0.65% VDD, 0.63% VSS, estimate) pass; coverage 99.5% / 99.1%, mutants 29 of 30 and 19 of 20 | t28 `4bf8b88` | open |
+| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c21 `1c8ed46` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,024 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c21 `1c8ed46` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c21 `1c8ed46` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.9 ps (SS, `rxf_reset` output), hold +20.0 ps (FF, shift), +41.7 ps on the `so_data` window's hold side (SS); DRC and LVS pass; 0 router violations | c21 `1c8ed46` | closed |
+| Partition IR drop, power | at most 1% a level | 0.31% (VDD), 0.35% (VSS); 12.73 mW on the workload at TT, 0.036 mW of it leakage | c21 `1c8ed46` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c21 `1c8ed46` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `slack` failed: the seam outputs' hold window at SS misses by 14.2 ps in full and half rate (268 of 895 endpoints); setup +16.8 ps at SS (full and half), hold +21.2 ps (FF), +27.4 ps in shift (FF); electrical, DRC, LVS, crossings, IR (0.65% VDD, 0.63% VSS, estimate) pass; coverage 99.5% / 99.1%, mutants 29 of 30 and 19 of 20. The top on c21 (t29) was not finished; on `1c8ed46` CI's run of the function checks gives mutants 30 of 30 and 19 of 20, coverage 99.5% / 99.1% | t28 `4bf8b88`; CI `1c8ed46` | open |
 | Top routing | no overflow, no violations | 0 router violations in routing and in the routed ECO; global route setup +20.2 ps after one repair round | t28 `4bf8b88` | met |
 | Flat timing across the hierarchy | setup and hold 0 ps | setup +5.8 ps (SS, full); hold met except shift at FF: -1.2 ps, 3 endpoints (`u_ch1` FIFO register to `u_rx1.hold_data`) | t28 `4bf8b88` | open |
 | `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 384.7 ps; skew among registers 66.6 ps at SS (51.8 at FF); 173.6 to 179.1 ps to the partition pins, 166.6 to 169.5 ps inside | t28 `4bf8b88` | met |
 | `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 229.1 to 232.0 ps at full rate (SS); skew 28.2 to 29.5 ps; seam flops within 6.0 ps | t28 `4bf8b88` | met |
 | `rx_clkN` | 350 ps, 80 ps skew | 156.5 to 156.8 ps, skew 18.6 ps (SS) | t28 `4bf8b88` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement | c20 `4bf8b88` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement, 65.1% final | c21 `1c8ed46` | met |
 | Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t28 `4bf8b88` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,475 / 45,366 in the final layouts | c20, t28 | within the partition's limit |
-| SLVT share | at most 25% of cells | partition 26.1% (5,858 of 22,475), top 7.5% | c20, t28 | missed at the partition |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,490 (c21) / 45,366 (t28) in the final layouts | c21, t28 | within the partition's limit |
+| SLVT share | at most 25% of cells | partition 4.5% (1,017 of 22,490), top 7.5% | c21 `1c8ed46`, t28 `4bf8b88` | met (26.1% in c20) |
 
 The figures of release 1.1 (c13 and t22, the design before the place rule) and
 of c18 and t27 are in the runs table.
@@ -111,7 +126,7 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed on commit `4bf8b88`, the commit of runs c20 and t28, in a clean clone with an empty HOME, in 1,540 s on a machine busy with the top's flow. Later commits change documents, run records and `signoff/pending` only.
+minutes. `.ci/run` passed on commit `1c8ed46`, the commit of run c21, in a clean clone with an empty HOME, in 1,622 s on a machine busy with the top's flow. CI_269A962
 
 ## Release 1.1
 
@@ -166,7 +181,7 @@ from it. The place rule changed it after the freeze, for the ring's lock that
 `make ring-sim-lock` shows and the protocol models find (review item S1), in
 commits `76dc949` to `2f97f33`. Runs c14 to c18 and t23 to t27 are built from that RTL.
 The mends of the seam and the queues (review items S6 to S8) changed it again in
-commit `746c87d`, and runs c19, c20 and t28 are built from that RTL.
+commit `746c87d`, and runs c19 to c21, t28 and t29 are built from that RTL.
 
 Build results go to `build/`, which is never committed.
 
