@@ -27,7 +27,9 @@ if {$repair_mode ne ""} {
     set_propagated_clock [all_clocks]
     hold_seam_outputs
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    # The top's shift repair needs more buffers than repair_timing's default
+    # of 20% of the instances (RSZ-0060 at 8,478 on fe3d643).
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
     set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
     detailed_placement
     check_placement -verbose

@@ -40,10 +40,13 @@ MODE_HOLD_MARGIN ?= 25
 # partitions' rxf_* hold with 20 ps more uncertainty in shift (its SDC), which
 # also falls on their scan inputs. With 40 here, the repair stopped at its
 # buffer limit (RSZ-0060, 8,478 buffers, 6,671 endpoints under the margin);
-# 32 keeps those registers at the 60 ps of t28 and the others 8 ps lower, and
-# the routed database's hold ECO repairs shift to 30 ps.
+# with 32, 791 shift endpoints were left under 30 ps after routing, and the
+# routed database's hold ECO could not route its 989 buffers (t29). The
+# top keeps 40, and the repairs on the tree may add buffers up to
+# HOLD_BUFFER_PERCENT of the instances.
 SHIFT_HOLD_MARGIN_er_channel ?= 25
-SHIFT_HOLD_MARGIN_blansko_er ?= 32
+SHIFT_HOLD_MARGIN_blansko_er ?= 40
+HOLD_BUFFER_PERCENT ?= 40
 
 # detailed routing keeps its own thread count, whatever NUM_THREADS says
 ROUTE_THREADS := 8
@@ -89,7 +92,8 @@ ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)
   REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY_$(1)) \
   PARTITION_CLOCK_CELL=$(PARTITION_CLOCK_CELL) PARTITION_CLOCK_FINE_CELL=$(PARTITION_CLOCK_FINE_CELL) \
   PARTITION_CLOCK_REPEAT=$(PARTITION_CLOCK_REPEAT) PARTITION_CLOCK_TOLERANCE=$(PARTITION_CLOCK_TOLERANCE) \
-  HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) FILL_CELLS='$(FILL_CELLS)'
+  HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) FILL_CELLS='$(FILL_CELLS)' \
+  HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
 
 route_env = $(call level_env,$(1)) $(ROUTE_SETTINGS)
 route_settings = $(call level_settings,$(1)) $(ROUTE_SETTINGS)
