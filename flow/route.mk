@@ -42,8 +42,9 @@ MODE_HOLD_MARGIN ?= 25
 # buffer limit (RSZ-0060, 8,478 buffers, 6,671 endpoints under the margin);
 # with 32, 791 shift endpoints were left under 30 ps after routing, and the
 # routed database's hold ECO could not route its 989 buffers (t29). The
-# top keeps 40, and the repairs on the tree may add buffers up to
-# HOLD_BUFFER_PERCENT of the instances.
+# top keeps 40, and the mode repairs on the tree may add buffers up to
+# HOLD_BUFFER_PERCENT of the instances. It is a setting of the clock step
+# alone, so the later stages rerun only if the clock step's database changes.
 SHIFT_HOLD_MARGIN_er_channel ?= 25
 SHIFT_HOLD_MARGIN_blansko_er ?= 40
 HOLD_BUFFER_PERCENT ?= 40
@@ -92,8 +93,7 @@ ROUTE_SETTINGS = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)
   REGISTER_DELAY_CELL=$(REGISTER_DELAY_CELL) REGISTER_TREE_DELAY=$(REGISTER_TREE_DELAY_$(1)) \
   PARTITION_CLOCK_CELL=$(PARTITION_CLOCK_CELL) PARTITION_CLOCK_FINE_CELL=$(PARTITION_CLOCK_FINE_CELL) \
   PARTITION_CLOCK_REPEAT=$(PARTITION_CLOCK_REPEAT) PARTITION_CLOCK_TOLERANCE=$(PARTITION_CLOCK_TOLERANCE) \
-  HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) FILL_CELLS='$(FILL_CELLS)' \
-  HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
+  HOLD_MARGIN=$(HOLD_MARGIN) MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) FILL_CELLS='$(FILL_CELLS)'
 
 route_env = $(call level_env,$(1)) $(ROUTE_SETTINGS)
 route_settings = $(call level_settings,$(1)) $(ROUTE_SETTINGS)
@@ -111,14 +111,14 @@ $(FLOW_BUILD)/$(1)/4_0_groute_check.txt: $(FLOW_BUILD)/$(1)/.groute_check.stamp
 # clock trees and repair
 $(FLOW_BUILD)/$(1)/.cts.stamp: FORCE $(FLOW_BUILD)/$(1)/3_place.odb
 	$$(call content_stamp,$(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl \
-	  $(CTS_TOP_SCRIPT_$(1)) $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)))
+	  $(CTS_TOP_SCRIPT_$(1)) $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT))
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/.cts.stamp
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts.log,$(1),$(call route_env,$(1)) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 	$(if $(CTS_TOP_SCRIPT_$(1)),$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_top.log,$(1),$(call route_env,$(1)) $(openroad_cmd) $(CTS_TOP_SCRIPT_$(1))))
 	$(if $(CTS_TOP_SCRIPT_$(1)),$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_full.log,$(1),$(call route_env,$(1)) REPAIR_MODE=full $(openroad_cmd) $(FLOW_DIR)/cts.tcl))
-	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_half.log,$(1),$(call route_env,$(1)) REPAIR_MODE=half HOLD_MARGIN=$(MODE_HOLD_MARGIN) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
-	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_shift.log,$(1),$(call route_env,$(1)) REPAIR_MODE=shift HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_half.log,$(1),$(call route_env,$(1)) REPAIR_MODE=half HOLD_MARGIN=$(MODE_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_shift.log,$(1),$(call route_env,$(1)) REPAIR_MODE=shift HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 
 # global and detailed route
 $(FLOW_BUILD)/$(1)/.route.stamp: FORCE $(FLOW_BUILD)/$(1)/4_cts.odb
