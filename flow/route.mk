@@ -116,7 +116,7 @@ $(FLOW_BUILD)/$(1)/.cts.stamp: FORCE $(FLOW_BUILD)/$(1)/3_place.odb
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/.cts.stamp
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts.log,$(1),$(call route_env,$(1)) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 	$(if $(CTS_TOP_SCRIPT_$(1)),$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_top.log,$(1),$(call route_env,$(1)) $(openroad_cmd) $(CTS_TOP_SCRIPT_$(1))))
-	$(if $(CTS_TOP_SCRIPT_$(1)),$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_full.log,$(1),$(call route_env,$(1)) REPAIR_MODE=full $(openroad_cmd) $(FLOW_DIR)/cts.tcl))
+	$(if $(CTS_TOP_SCRIPT_$(1)),$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_full.log,$(1),$(call route_env,$(1)) REPAIR_MODE=full HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(openroad_cmd) $(FLOW_DIR)/cts.tcl))
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_half.log,$(1),$(call route_env,$(1)) REPAIR_MODE=half HOLD_MARGIN=$(MODE_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/cts_shift.log,$(1),$(call route_env,$(1)) REPAIR_MODE=shift HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_$(1)) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(openroad_cmd) $(FLOW_DIR)/cts.tcl)
 
