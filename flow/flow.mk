@@ -4,6 +4,11 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 FLOW_BUILD := $(FLOW_ROOT)/build
 
+# A stage whose recipe fails loses its target. The clock step writes
+# 4_cts.odb and then repairs it in further sessions; when one of those
+# stopped (t29), the unrepaired database stood and the next make routed it.
+.DELETE_ON_ERROR:
+
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
