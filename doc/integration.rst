@@ -413,7 +413,8 @@ flat shift hold                   Flat timing across both levels misses hold by 
                                   a finished top.
 top layout on c21 (t29)           Stopped in the shift hold repairs: at the tree's buffer limit with a
                                   margin of 40 ps, and with 32 ps in the routed hold ECO (989 buffers),
-                                  whose detailed route had not ended.
+                                  whose detailed route stayed at 2,671 violations. The flow now keeps 40
+                                  ps with up to 40% buffers on the tree; no top is finished with it yet.
 escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
                                   Rings of two bridges drain at full, half and mixed rates, with mixed
                                   lengths and with one clock 0.2% slow, and one top looped on itself

@@ -623,7 +623,7 @@ standard-cell area without taps and fill.
      - 0 / 0
      - shift: 791 endpoints under 30 ps after routing
      - 0
-     - 0 router violations in routing; not reached after the hold ECO, whose detailed route had not ended (the run stopped first at the tree's shift hold repair on ``fe3d643``)
+     - 0 router violations in routing; 2,671 in the hold ECO's detailed route, which was stopped (the run stopped first at the tree's shift hold repair on ``fe3d643``)
      - 989 hold buffers in the ECO
      - :doc:`c21_t29_forward_clock`
 

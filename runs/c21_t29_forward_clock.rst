@@ -111,12 +111,25 @@ Results
   cells), which the legalizer keeps only between the cells it moves.
   ``269a962`` checks that placement without the padding; the partition's hold
   ECO ran again with it and wrote the same database, so c21's sign-off still
-  holds for it. The top's ECO then began its detailed route with about
-  10,000 violations, which had come down to about 6,600 in its first
-  optimization pass when this record was written, and the session closed
-  before it ended.
+  holds for it. The top's ECO then counted 989 cells added and 1,199 moved,
+  and sent 3,679 nets back to the router. Its detailed route began with
+  10,057 violations, reached 2,671 after four passes, and stayed there to
+  its 64th; the stage's second try had begun when we stopped it.
+* ``a914c19`` to ``1491c6f`` keep 40 ps on the tree and let its mode repairs
+  add buffers up to 40% of the instances (``HOLD_BUFFER_PERCENT``, a setting
+  of the clock step alone). The partition's clock step and route ran again
+  with them and wrote the same databases (no later stage's inputs changed).
+  The top's full-rate mode repair first stopped on ``70ebef7``, which gave
+  it no such setting, and the unrepaired ``4_cts.odb`` then stood as built
+  (``fce1cdb`` now deletes a failed stage's target). On ``1491c6f``
+  the top's clock step met its margins: full-rate hold +10.1 ps, half
+  +25.0 ps, shift +40.0 ps after 306 s (the shift log's RSZ-0032 line gives
+  9,293 buffers); setup +20.5 ps before the mode repairs. Its routing had
+  begun when this record was written, and the session closed before it
+  ended.
 * ``.ci/run`` passed on ``1c8ed46`` in a clean clone with an empty HOME, in
-  1,622 s beside the top's flow. Its mutant run of the top caught 30 of 30
+  1,622 s beside the top's flow, and again on ``269a962`` (1,733 s) and
+  ``70ebef7`` (1,184 s). Its mutant run of the top caught 30 of 30
   and 19 of 20 (mutant 29 by ``test=starve``; 101 survives as before).
 
 Weaknesses found
@@ -133,10 +146,11 @@ Weaknesses found
 * The test for mutant 29 has no ``make`` target; it was seen to fail once by
   hand.
 * Lowering the tree's shift hold margin to 32 ps moved the work to the
-  routed hold ECO, which is the slowest place for it (989 buffers, a long
-  detailed route). A better fix keeps 40 ps on the tree and lets that repair
-  use more buffers, or keeps the extra uncertainty off the scan inputs;
-  neither was tried.
+  routed hold ECO, which could not route it (989 buffers). The extra
+  uncertainty behind ``rxf_*`` also falls on those registers' scan inputs,
+  which need none of it; keeping it off them was not tried.
+* Why the top's hold ECO moved 1,199 cells that it had locked was not
+  found.
 
 Not checked
 -----------

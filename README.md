@@ -45,9 +45,11 @@ built the runs, each later commit rerunning the stages whose inputs changed
   repair's margin lowered from 40 to 32 ps (`1c8ed46`), the routed
   database's hold ECO took 989 buffers, its placement check failed on the
   padding beside them (mended in `269a962`, which leaves the partition's
-  database unchanged), and its detailed route had not ended when this
-  session closed. The top's window, flat timing and the top's sign-off are
-  therefore not measured on c21.
+  database unchanged), and its detailed route stalled at 2,671 violations
+  and was stopped. Commits `a914c19` to `1491c6f` go back to a margin of
+  40 ps on the tree and let its mode repairs add buffers up to 40% of the
+  instances; the top's clock step on them met the 40 ps in shift (+40.0 ps) and its routing had begun when this session closed. The top's window, flat
+  timing and the top's sign-off are therefore not measured on c21.
 - The top's surviving mutant 29 is caught: the bench's `starve` test now
   checks that a place given back at a full ejection output goes at once to
   through heads waiting alone (CI's mutant run on `1c8ed46`).
@@ -126,7 +128,7 @@ layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
 views and the top about 33 minutes more; each sign-off run takes 20 to 30
 minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed on commit `1c8ed46`, the commit of run c21, in a clean clone with an empty HOME, in 1,622 s on a machine busy with the top's flow. CI_269A962
+minutes. `.ci/run` passed on commit `1c8ed46`, the commit of run c21, in a clean clone with an empty HOME, in 1,622 s on a machine busy with the top's flow, and again on `269a962` (1,733 s) and `70ebef7` (1,184 s). Later commits change the top's clock step and the flow's make rules (`1491c6f`, `fce1cdb`), which CI does not reach, and documents.
 
 ## Release 1.1
 
