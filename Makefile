@@ -8,7 +8,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF ?= signoff
 LEVELS := er_channel blansko_er
 
-.PHONY: all ci mutant-proof signoff signoff-er_channel signoff-blansko_er release release-er_channel release-blansko_er bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad clean
+.PHONY: all ci mutant-proof signoff signoff-er_channel signoff-blansko_er release release-er_channel release-blansko_er bench bench-channel bench-top early early-channel early-top check-floorplan-ci reset-sim reset-sim-bad bench-starve-bad clean
 
 all: finish-er_channel final-views-er_channel finish-blansko_er
 
@@ -27,6 +27,23 @@ bench-top:
 
 bench-channel:
 	$(SIGNOFF) run signoff/er_channel.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/er_channel.function
+
+# The bench must fail on a copy whose ejection outputs count a waiting through
+# head of receive input 1 as local, and only at the starve test's wait bound.
+# Sign-off reads its inputs from the folder it runs in, so the copy holds
+# everything the bench check reads.
+bench-starve-bad:
+	rm -rf build/starve_bad && mkdir -p build/starve_bad
+	cp -r rtl tb designs signoff model constraints build/starve_bad/
+	patch -s -d build/starve_bad -p1 < tests/cases/eject_through_counted_as_local.patch
+	if (cd build/starve_bad && $(SIGNOFF) run signoff/blansko_er.toml --only bench -j 4 --out out > log 2>&1); then \
+	    echo "bench passed a design whose ejection outputs count through heads as local"; exit 1; \
+	fi
+	grep "^ *fail run/test=starve: BENCH FAIL at [0-9.]* ns: a place freed on a full ejection output reached the waiting through head's far transmitter after [0-9]* cycles, bound 24," build/starve_bad/log \
+	  || { tail -n 12 build/starve_bad/log; exit 1; }
+	if grep "^        " build/starve_bad/log | grep -v "^        note: \|fail run/test=starve: .* bound 24,"; then \
+	    echo "bench failed on more than the starve test's wait bound"; exit 1; \
+	fi
 
 # constraints and taps before routing: the partition as CI places it, the top
 # from its netlist
@@ -47,7 +64,7 @@ check-floorplan-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
 reset-sim:
 	bash scripts/reset_sim.sh
 
-ci: bench early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad ring-loop-mesh ring-loop-switch
+ci: bench bench-starve-bad early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad ring-loop-mesh ring-loop-switch
 
 # The top's surviving mutant (completing held at 0 while idle) is proved to
 # change no output of its module; the same proof must fail on held at 1.

@@ -119,9 +119,10 @@ answered by a stronger check. The top's run on ``1c8ed46`` (CI) caught 30 of
 30 mutants and 19 of 20 in control logic; the one survivor (101) is listed in
 ``signoff/pending`` with our proof that it changes no output. Mutant 29 of
 t28's run, in the wait bound of the ejection outputs, is caught by ``starve``
-since ``d4c4cec``; the bench built by hand on
-``tests/cases/eject_through_counted_as_local.patch`` fails there at 47
-cycles.
+since ``d4c4cec``. ``make bench-starve-bad`` runs the bench on a copy with
+``tests/cases/eject_through_counted_as_local.patch``, which fails there at 47
+cycles against the bound of 24. The target fails if the bench passes or fails
+anywhere else.
 
 Model counterexamples
 ---------------------
