@@ -9,10 +9,23 @@
 # 10 M2 patches out of the stream (run t06).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_names.tcl
-set swaps_file $level_dir/5_3_eco_swaps.tcl
+
+# A second round runs after the hold ECO, whose buffers are placed on shift
+# hold alone and can cost full-mode setup. It keeps every hold buffer's master.
+set after_hold [expr {[info exists ::env(ECO_AFTER_HOLD)] && $::env(ECO_AFTER_HOLD)}]
+if {$after_hold} {
+    set eco_source 5_4_eco_hold.odb
+    set eco_stem 5_5_eco_setup
+    set summary_file $level_dir/eco_setup_summary.txt
+} else {
+    set eco_source 5_2_route.odb
+    set eco_stem 5_3_eco
+    set summary_file $level_dir/eco_summary.txt
+}
+set swaps_file $level_dir/${eco_stem}_swaps.tcl
 
 if {[info exists ::env(ECO_APPLY)]} {
-    read_db $level_dir/5_2_route.odb
+    read_db $level_dir/$eco_source
     set block [ord::get_db_block]
     set count 0
     source $swaps_file
@@ -25,8 +38,8 @@ if {[info exists ::env(ECO_APPLY)]} {
         $inst swapMaster $twin
         incr count
     }
-    set handle [open $level_dir/eco_summary.txt a]
-    report_line $handle "applied $count swaps to [file tail $level_dir]/5_2_route.odb"
+    set handle [open $summary_file a]
+    report_line $handle "applied $count swaps to [file tail $level_dir]/$eco_source"
 
     # The recovery's LVT twins were judged in full mode. In half mode the
     # transmit tree has other latencies, so each is timed again there, on the
@@ -45,7 +58,7 @@ if {[info exists ::env(ECO_APPLY)]} {
             foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
                 read_liberty -corner $corner $lib
             }
-            read_spef -corner $corner $level_dir/5_3_eco.spef
+            read_spef -corner $corner $level_dir/${eco_stem}.spef
         }
         set ::clock_tree_built 1
         read_mode_sdc half
@@ -67,14 +80,41 @@ if {[info exists ::env(ECO_APPLY)]} {
             $reverted [llength [lsort -unique $recovered]] $::env(ECO_RECOVER_MARGIN) \
             [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[sta::worst_slack_cmd min] / 1e-12}]]
     }
+
+    # The swaps were judged in full mode, where hold is timed with them. The
+    # hold ECO's mode is timed again here, and a miss stops the stage.
+    if {$after_hold} {
+        define_corners SS FF
+        source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+        foreach corner {SS FF} {
+            foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+                read_liberty -corner $corner $lib
+            }
+            read_spef -corner $corner $level_dir/${eco_stem}.spef
+        }
+        set ::clock_tree_built 1
+        read_mode_sdc $::env(ECO_HOLD_MODE)
+        set_propagated_clock [all_clocks]
+        hold_seam_outputs
+        set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+        if {[llength $hold_paths] == 0} {
+            error "eco after hold: no hold path timed in $::env(ECO_HOLD_MODE) mode"
+        }
+        set hold_worst [expr {[[lindex $hold_paths 0] slack] / 1e-12}]
+        report_line $handle [format "%s mode after the swaps: hold WNS %.1f ps (SS and FF)" $::env(ECO_HOLD_MODE) $hold_worst]
+        if {$hold_worst < 0} {
+            close $handle
+            error [format "eco after hold: the swaps leave %s hold at %.1f ps" $::env(ECO_HOLD_MODE) $hold_worst]
+        }
+    }
     report_vt_mix $handle
     close $handle
-    write_db $level_dir/5_3_eco.odb
+    write_db $level_dir/${eco_stem}.odb
     exit
 }
 
 define_corners SS FF
-read_db $level_dir/5_2_route.odb
+read_db $level_dir/$eco_source
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach corner {SS FF} {
     foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
@@ -92,9 +132,9 @@ set start [clock seconds]
 # parasitics of the routed wires; ASAP7 has one set of rules for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level_dir/5_3_eco.spef
+write_spef $level_dir/${eco_stem}.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $level_dir/5_3_eco.spef
+    read_spef -corner $corner $level_dir/${eco_stem}.spef
 }
 
 proc timing_line {label} {
@@ -116,6 +156,9 @@ proc faster_twin {inst} {
     if {[$master isBlock] || [$inst isDoNotTouch]} {
         return ""
     }
+    if {$::after_hold && [string match "hold*" [$inst getName]]} {
+        return ""
+    }
     set twin [$::db findMaster ${base}_ASAP7_75t_SL]
     if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
         return ""
@@ -123,7 +166,7 @@ proc faster_twin {inst} {
     return $twin
 }
 
-set handle [open $level_dir/eco_summary.txt w]
+set handle [open $summary_file w]
 report_line $handle [timing_line "routed"]
 # find_timing_paths takes the library's time unit, ps in ASAP7
 set margin $::env(ECO_SETUP_MARGIN)

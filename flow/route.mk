@@ -69,7 +69,11 @@ CTS_TOP_SCRIPT_blansko_er := $(FLOW_DIR)/cts_top.tcl
 ECO_SETUP_MARGIN_er_channel ?= 0
 ECO_SETUP_MARGIN_blansko_er ?= 15
 ECO_ROUNDS ?= 5
-finish_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco_hold.odb,5_2_route.odb)
+# The top's hold ECO put two buffers on mo2_ready's path into the ejection
+# queue's output flit, which then missed full-rate setup by 19.8 ps at
+# sign-off (t29 on 554c0fe), so the top takes a second SLVT round after it.
+ECO_AFTER_HOLD_LEVELS := blansko_er
+finish_source = $(if $(filter $(1),$(ECO_AFTER_HOLD_LEVELS)),5_5_eco_setup.odb,$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco_hold.odb,5_2_route.odb))
 # drivers of nets over this slew (ps) on the routed wires take their SLVT twin
 ECO_SLEW_LIMIT ?= 300
 # shift-mode hold on the routed database, with the nets it touches routed again
@@ -148,6 +152,17 @@ $(FLOW_BUILD)/$(1)/5_4_eco_hold.odb: $(FLOW_BUILD)/$(1)/.eco_hold.stamp
 	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/eco_hold.log,$(1),\
 	  $(call route_env,$(1)) $(eco_hold_settings) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/eco_hold.tcl)
 	@cat $(FLOW_BUILD)/$(1)/eco_hold_summary.txt
+
+# SLVT swaps on the hold ECO's database, for the levels in ECO_AFTER_HOLD_LEVELS
+$(FLOW_BUILD)/$(1)/.eco_setup.stamp: FORCE $(FLOW_BUILD)/$(1)/5_4_eco_hold.odb
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_4_eco_hold.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl \
+	  $(SDC_$(1)) $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)),$(call route_settings,$(1)) $(eco_settings) ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_AFTER_HOLD=1)
+
+$(FLOW_BUILD)/$(1)/5_5_eco_setup.odb: $(FLOW_BUILD)/$(1)/.eco_setup.stamp
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/eco_setup.log,$(1),$(call route_env,$(1)) $(eco_settings) ECO_AFTER_HOLD=1 $(openroad_cmd) $(FLOW_DIR)/eco.tcl)
+	$$(call run_logged,$(FLOW_BUILD)/$(1)/logs/eco_setup_apply.log,$(1),\
+	  $(call route_env,$(1)) $(eco_settings) ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_AFTER_HOLD=1 ECO_APPLY=1 $(openroad_cmd) $(FLOW_DIR)/eco.tcl)
+	@cat $(FLOW_BUILD)/$(1)/eco_setup_summary.txt
 
 # fill, final database and stream
 $(FLOW_BUILD)/$(1)/.finish.stamp: FORCE $(FLOW_BUILD)/$(1)/$(call finish_source,$(1))
