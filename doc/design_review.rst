@@ -236,5 +236,6 @@ Second reading
      - moderate
      - The top's shift constraints give the registers behind ``rxf_*`` 20 ps
        more hold uncertainty, so the top's hold repair covers the difference
-       (12 ps left flat timing 1.2 ps short in t28).
+       (12 ps left flat timing 1.2 ps short in t28; with 20 ps flat timing of
+       t30 has +7.6 ps).
      - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).

@@ -10,11 +10,9 @@ partition) and runs t20 and t21 (the top's build and its sign-off), on the flow
 of commit ``332a9de``. That design has the escape ring's lock. The current RTL
 fixes it with the stop counted in places, which adds the partition pin
 ``rxf_done`` and changes the seam's stop rules; the pins, the seam rules and
-the open items below are those of the current RTL. The last layout that gives
-SIGNOFF PASS at both levels is that of runs c18 and t27 on commit ``96a1ffe``,
-before the mends of the seam and the queues. The layout of the current RTL,
-runs c20 and t28 on commit ``4bf8b88``, passes at the partition and fails at
-the top on the seam outputs' hold window. The figures
+the open items below are those of the current RTL. The
+layout of the current RTL is that of runs c21 and t30, from one
+``make signoff`` on commit ``fa7811f`` (SIGNOFF PASS at both levels). The figures
 below are those of release 1.1 unless a run is named. Figures marked *estimate*
 rest on the SRAM's typical-only model (see *Estimates* below).
 
@@ -401,20 +399,11 @@ Open items
 ================================  =========================================================================
 Item                              State
 ================================  =========================================================================
-seam output window (top)          t28 misses the hold side of the ``soN`` window at SS by 14.2 ps on 268
-                                  endpoints, since c20's forwarded clock delay cell lay 9.3 um from its
-                                  NOR. c21 places the two side by side; its own window's hold side has
-                                  +41.7 ps (+3.1 ps in c20). No top has been finished on c21 yet. See
-                                  ``runs/c21_t29_forward_clock.rst``.
-flat shift hold                   Flat timing across both levels misses hold by 1.2 ps at FF in shift on 3
-                                  endpoints from ``u_ch1``'s FIFO register into ``u_rx1`` (t28), where the
-                                  partition's views are kinder. The top's shift constraints now add 20 ps
-                                  of hold uncertainty behind ``rxf_*`` (12 ps in t28); not yet measured on
-                                  a finished top.
-top layout on c21 (t29)           Stopped in the shift hold repairs: at the tree's buffer limit with a
-                                  margin of 40 ps, and with 32 ps in the routed hold ECO (989 buffers),
-                                  whose detailed route stayed at 2,671 violations. The flow now keeps 40
-                                  ps with up to 40% buffers on the tree; no top is finished with it yet.
+hold ECO and setup                The routed hold ECO repairs shift hold and times setup in shift alone.
+                                  On t29 two of its buffers cost full-rate setup (-19.8 ps at sign-off).
+                                  The top now takes a second round of SLVT swaps after it, which met
+                                  setup in t30; a larger loss than Vt swaps can mend would need another
+                                  remedy. See ``runs/t29_t30_top_signoff.rst``.
 escape ring with receive paths    Fixed in this RTL by the place rule (see the *Protocol models* page).
                                   Rings of two bridges drain at full, half and mixed rates, with mixed
                                   lengths and with one clock 0.2% slow, and one top looped on itself

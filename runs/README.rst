@@ -626,6 +626,28 @@ standard-cell area without taps and fill.
      - 0 router violations in routing; 2,671 in the hold ECO's detailed route, which was stopped (the run stopped first at the tree's shift hold repair on ``fe3d643``)
      - 989 hold buffers in the ECO
      - :doc:`c21_t29_forward_clock`
+   * - t29
+     - blansko_er
+     - ``554c0fe`` (tree of ``1491c6f``)
+     - sign-off
+     - -19.8 / -19.8 / +3935 at sign-off (``mo2_ready`` into ``u_eq2``)
+     - -301 / -301
+     - +14.1 ps (FF, shift); +25.3 ps on the seam output window (SS)
+     - 0
+     - SIGNOFF OPEN, 28 checks passed, ``slack`` open; 0 router violations
+     - 139 hold buffers in the ECO, 3,826 SLVT cells
+     - :doc:`t29_t30_top_signoff`
+   * - t30
+     - blansko_er
+     - ``1d95593`` for the layout, ``fa7811f`` for the sign-off
+     - sign-off
+     - +16.0 / +16.0 / +3935 at sign-off
+     - 0 / 0
+     - +14.1 ps (FF, shift); +25.3 ps on the seam output window (SS)
+     - 0
+     - SIGNOFF PASS, 29 checks; 0 router violations
+     - 46,301 cells, 8.6% SLVT (170 swaps after the hold ECO)
+     - :doc:`t29_t30_top_signoff`
 
 Function runs
 -------------

@@ -126,7 +126,8 @@ Results
   +25.0 ps, shift +40.0 ps after 306 s (the shift log's RSZ-0032 line gives
   9,293 buffers); setup +20.5 ps before the mode repairs. Its routing had
   begun when this record was written, and the session closed before it
-  ended.
+  ended. It was finished and signed off later on ``554c0fe``
+  (:doc:`t29_t30_top_signoff`).
 * ``.ci/run`` passed on ``1c8ed46`` in a clean clone with an empty HOME, in
   1,622 s beside the top's flow, and again on ``269a962`` (1,733 s) and
   ``70ebef7`` (1,184 s). Its mutant run of the top caught 30 of 30
@@ -143,8 +144,8 @@ Weaknesses found
 * The recovery judges each swap by the slack at the cell's outputs. A swap
   also changes the input load on the cell's drivers, which touches paths
   that do not pass the cell; those are not judged one by one.
-* The test for mutant 29 has no ``make`` target; it was seen to fail once by
-  hand.
+* The test for mutant 29 had no ``make`` target; it was seen to fail once by
+  hand. ``bbb439f`` adds ``make bench-starve-bad``, which CI runs.
 * Lowering the tree's shift hold margin to 32 ps moved the work to the
   routed hold ECO, which could not route it (989 buffers). The extra
   uncertainty behind ``rxf_*`` also falls on those registers' scan inputs,

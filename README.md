@@ -12,54 +12,39 @@ full rate, half rate and scan shift.
 
 ![The routed top](doc/images/blansko_er_routed.png)
 
-The routed top of run t28, 256.6 x 179.55 um: the four partitions under the
+The routed top of run t30, 256.6 x 179.55 um: the four partitions under the
 seam pins with their seam buffer rows above them, the eight SRAMs upright in
 the band below, the mesh ports on the south edge and the pass-through bus
 west and east.
 
-**Status.** The design is not signed off. The partition `er_channel` of
-commit `1c8ed46` (run c21) passes its sign-off, with its forwarded clock
-mended and its SLVT share at 4.5%. No top has yet been finished on it: the
-top's run t29 stopped twice in its hold repairs in shift, and the last top
-sign-off, t28 on commit `4bf8b88`, fails on the seam outputs' hold window.
-The RTL is that of `746c87d`, with the mends of the seam and the queues
-(design review S6 to S8): a core reset sends nothing until the pads, the
-ejection and injection queues count places of one maximum packet, and a
-sender counts no stop low cycles toward a steady low until 11 cycles after a
-rate switch or a reset. One clone whose `build/` started empty at `746c87d`
-built the runs, each later commit rerunning the stages whose inputs changed
-([runs/c19_t28_rtl_mend.rst](runs/c19_t28_rtl_mend.rst),
-[runs/c21_t29_forward_clock.rst](runs/c21_t29_forward_clock.rst)):
+**Status.** Both levels are signed off on the current RTL: one `make -k -j3 signoff` on commit `fa7811f` gave SIGNOFF PASS for the partition (c21) and the top (t30), and every script of our own that it ran passed. Flat timing, the clock report and the layout figures were up to date from the make before it on the same databases (commit `1d95593`), where they passed. The RTL is that of `746c87d`, with the mends of the
+seam and the queues (design review S6 to S8): a core reset sends nothing
+until the pads, the ejection and injection queues count places of one
+maximum packet, and a sender counts no stop low cycles toward a steady low
+until 11 cycles after a rate switch or a reset. One clone whose `build/`
+started empty at `746c87d` built the runs, each later commit rerunning the
+stages whose inputs changed
+([runs/c21_t29_forward_clock.rst](runs/c21_t29_forward_clock.rst),
+[runs/t29_t30_top_signoff.rst](runs/t29_t30_top_signoff.rst)):
 
-- `er_channel` (run c21, commit `1c8ed46`): SIGNOFF PASS, 27 checks, from
-  one `make -j3 signoff` on that commit. The cause of t28's miss was in the
-  partition: the forwarded clock's delay cell had been legalized 9.3 um from
-  the NOR it drives. It now stands beside it, the path from the seam leaf to
-  the port takes 123.9 ps at SS (161.5 ps in c20), and the partition's own
-  output window has +41.7 ps on its hold side (+3.1 ps in c20). Its ECO puts
-  SLVT cells with 30 ps of setup slack to spare on their LVT twins: 4,842
-  cells, and 4.5% SLVT cells are left (26.1% in c20).
-- `blansko_er` (run t29): not finished. With 20 ps more hold uncertainty in
-  shift behind the partitions' `rxf_*` (12 ps in t28), its shift hold repair
-  on the tree stopped at its buffer limit (commit `fe3d643`); with the
-  repair's margin lowered from 40 to 32 ps (`1c8ed46`), the routed
-  database's hold ECO took 989 buffers, its placement check failed on the
-  padding beside them (mended in `269a962`, which leaves the partition's
-  database unchanged), and its detailed route stalled at 2,671 violations
-  and was stopped. Commits `a914c19` to `1491c6f` go back to a margin of
-  40 ps on the tree and let its mode repairs add buffers up to 40% of the
-  instances; the top's clock step on them met the 40 ps in shift (+40.0 ps) and its routing had begun when this session closed. The top's window, flat
-  timing and the top's sign-off are therefore not measured on c21.
-- The top's surviving mutant 29 is caught: the bench's `starve` test now
-  checks that a place given back at a full ejection output goes at once to
-  through heads waiting alone (CI's mutant run on `1c8ed46`).
+- `er_channel` (run c21, whose databases are those of commit `1c8ed46`):
+  SIGNOFF PASS, 27 checks. Its forwarded clock's delay cell stands beside
+  the NOR that it drives (t28's seam window miss came from the 9.3 um
+  between them), and its ECO puts SLVT cells with 30 ps of setup slack to
+  spare on their LVT twins, which leaves 4.5% SLVT cells.
+- `blansko_er` (run t30, commit `1d95593`): SIGNOFF PASS, 29 checks. t29, the same layout
+  without its last ECO stage, passed every check but setup, which missed by
+  19.8 ps at SS on paths from `mo2_ready` through two buffers of the routed
+  hold ECO. That ECO repairs shift hold and times setup only in shift, so
+  the top now takes a second round of SLVT swaps after it, with the hold
+  buffers left as they are.
+- The top's mutant 29 is caught by the bench's `starve` test, and
+  `make bench-starve-bad` shows that test failing on its shape.
 
-The last layout with SIGNOFF PASS at both levels is that of `96a1ffe` (c18 and
-t27), whose RTL has the three faults that these mends remove. The open items
-are in [signoff/pending](signoff/pending). One-flit streams across the seam
-run at 166 flits per 1000 cycles against the requirement's one flit per cycle,
-since the stop rule allows two heads in any 11 transmit cycles (750 and 500
-before the place rule).
+What stays open is in [signoff/pending](signoff/pending): the top's mutant 101, which our own proof shows changes no output. `make release` and `make handoff` were not run on these layouts. One target
+of the requirements is missed: one-flit streams across the seam run at 166
+flits per 1000 cycles against one flit per cycle, since the stop rule allows two
+heads in any 11 transmit cycles (750 and 500 before the place rule).
 
 ## Targets and results
 
@@ -67,33 +52,32 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c21 is the partition of commit
-`1c8ed46`; t28 is the last finished top, of commit `4bf8b88` on the partition
-c20, built in the same clone as described under *Status*. The bench figures
-come from c21's sign-off run on the RTL of `746c87d`.
+typical-only model and are estimates. c21 and t30 are the layouts of the
+`make -k -j3 signoff` on `fa7811f` named under *Status*; the bench figures
+come from c21's sign-off in that run, on the RTL of `746c87d`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c21 `1c8ed46` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c21 `1c8ed46` | met |
-| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c21 `1c8ed46` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c21 `fa7811f` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c21 `fa7811f` | met |
+| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c21 `fa7811f` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
 | Escape ring, no lock | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); one top looped on itself drains through a mesh path that keeps places and across 80 rate switches (`make ring-loop-mesh ring-loop-switch`); the earlier rules lock (`make ring-sim-lock`, and the loop's broken variants) | `4bf8b88` | met in simulation and the models; a mesh path counted in flits still locks, which the interface rules out |
-| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c21 `1c8ed46` | met |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,024 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c21 `1c8ed46` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c21 `1c8ed46` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.9 ps (SS, `rxf_reset` output), hold +20.0 ps (FF, shift), +41.7 ps on the `so_data` window's hold side (SS); DRC and LVS pass; 0 router violations | c21 `1c8ed46` | closed |
-| Partition IR drop, power | at most 1% a level | 0.31% (VDD), 0.35% (VSS); 12.73 mW on the workload at TT, 0.036 mW of it leakage | c21 `1c8ed46` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c21 `1c8ed46` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `slack` failed: the seam outputs' hold window at SS misses by 14.2 ps in full and half rate (268 of 895 endpoints); setup +16.8 ps at SS (full and half), hold +21.2 ps (FF), +27.4 ps in shift (FF); electrical, DRC, LVS, crossings, IR (0.65% VDD, 0.63% VSS, estimate) pass; coverage 99.5% / 99.1%, mutants 29 of 30 and 19 of 20. The top on c21 (t29) was not finished; on `1c8ed46` CI's run of the function checks gives mutants 30 of 30 and 19 of 20, coverage 99.5% / 99.1% | t28 `4bf8b88`; CI `1c8ed46` | open |
-| Top routing | no overflow, no violations | 0 router violations in routing and in the routed ECO; global route setup +20.2 ps after one repair round | t28 `4bf8b88` | met |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup +5.8 ps (SS, full); hold met except shift at FF: -1.2 ps, 3 endpoints (`u_ch1` FIFO register to `u_rx1.hold_data`) | t28 `4bf8b88` | open |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 384.7 ps; skew among registers 66.6 ps at SS (51.8 at FF); 173.6 to 179.1 ps to the partition pins, 166.6 to 169.5 ps inside | t28 `4bf8b88` | met |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 229.1 to 232.0 ps at full rate (SS); skew 28.2 to 29.5 ps; seam flops within 6.0 ps | t28 `4bf8b88` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 156.5 to 156.8 ps, skew 18.6 ps (SS) | t28 `4bf8b88` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement, 65.1% final | c21 `1c8ed46` | met |
-| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t28 `4bf8b88` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,490 (c21) / 45,366 (t28) in the final layouts | c21, t28 | within the partition's limit |
-| SLVT share | at most 25% of cells | partition 4.5% (1,017 of 22,490), top 7.5% | c21 `1c8ed46`, t28 `4bf8b88` | met (26.1% in c20) |
+| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c21 `fa7811f` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,024 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c21 `fa7811f` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c21 `fa7811f` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.9 ps (SS, `rxf_reset` output), hold +20.0 ps (FF, shift), +41.7 ps on the `so_data` window's hold side (SS); DRC and LVS pass; 0 router violations | c21 `fa7811f` | closed |
+| Partition IR drop, power | at most 1% a level | 0.31% (VDD), 0.35% (VSS); 12.73 mW on the workload at TT, 0.036 mW of it leakage | c21 `fa7811f` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c21 `fa7811f` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +16.0 ps at SS (full and half), +13.9 ps on the seam outputs at FF (half); hold +24.4 ps (FF, full), +14.1 ps (FF, shift, `scan_out[11]`), +25.3 ps on the `so_data` window's hold side (SS; t28 missed it by 14.2); electrical, DRC, LVS, crossings, IR (0.62% VDD, 0.62% VSS, estimate) pass; 136.7 mW on the workload at TT (estimate); coverage 99.5% / 99.1%, mutants 30 of 30 and 19 of 20 | t30 `fa7811f` | closed |
+| Top routing | no overflow, no violations | 0 router violations in routing and in the routed hold ECO (139 buffers, 285 nets routed again); global route setup +20.0 ps, hold +17.4 ps after one repair round | t30 `fa7811f` (same routing as t29) | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +13.8 ps (SS, full), +18.7 ps (SS, half); hold +24.9 ps (FF, full and half), +7.6 ps in shift at FF (`u_ch1` FIFO register to `u_rx1.hold_data`; t28 had -1.2 ps) | t30 `fa7811f` | met |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 382.8 ps; skew among registers 58.6 ps at SS (44.7 at FF); 178.0 to 188.4 ps to the partition pins, 167.7 to 170.5 ps inside | t30 `fa7811f` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 228.2 to 231.0 ps at full rate (SS); skew 28.8 to 30.2 ps; seam flops within 5.2 ps | t30 `fa7811f` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 156.0 to 156.3 ps, skew 18.3 ps (SS) | t30 `fa7811f` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement, 65.1% final | c21 `fa7811f` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t30 `fa7811f` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,490 (c21) / 46,301 (t30) in the final layouts | c21, t30 | within the partition's limit |
+| SLVT share | at most 25% of cells | partition 4.5% (1,017 of 22,490), top 8.6% (3,996 of 46,301) | c21, t30 `fa7811f` | met |
 
 The figures of release 1.1 (c13 and t22, the design before the place rule) and
 of c18 and t27 are in the runs table.
@@ -111,7 +95,7 @@ those tools is read.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, the reset simulation and its failing case, and the ring simulations |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, the reset simulation, and the floorplan and scan check of both levels with the top's failing cases |
-| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; both levels include the two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again |
+| `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; both levels include the two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again; the top then takes a second round of SLVT swaps for setup, with its hold buffers kept |
 | `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 12 minutes); `make model-findings` rebuilds their counterexamples |
 | `make ring-sim ring-sim-drift ring-sim-lock ring-sim-bad` | rings of two bridges in Icarus: the runs that must drain, the drift runs, the earlier rule's locks and the broken variants that must be caught |
@@ -126,14 +110,19 @@ final databases, DEFs and netlists at both levels, byte for byte (the GDS and
 SPEF differ only in their dates). A run at another thread count gives another
 layout, which needs its own sign-off. On
 this machine (15 cores) the partition takes about 12 minutes to its final
-views and the top about 33 minutes more; each sign-off run takes 20 to 30
-minutes, `make release` about as long again, and `make handoff` a few
-minutes. `.ci/run` passed on commit `1c8ed46`, the commit of run c21, in a clean clone with an empty HOME, in 1,622 s on a machine busy with the top's flow, and again on `269a962` (1,733 s) and `70ebef7` (1,184 s). Later commits change the top's clock step and the flow's make rules (`1491c6f`, `fce1cdb`), which CI does not reach, and documents.
+views. The top takes about 90 minutes from its clock step to its final
+database (t30: clock step 11, routing 56, the three ECO stages 22 and the
+finish 2). The partition's sign-off run takes about 45 minutes and the top's
+about an hour, after it, so `make -j3 signoff` on laid-out databases takes
+close to two hours. `.ci/run` passed in a clean clone with an empty HOME on `1d95593`, the code
+of t30, in 1,976 s, and on `fa7811f`, the commit of the sign-off run, in
+2,250 s, each beside a sign-off run. It now includes `make bench-starve-bad`,
+about 11 minutes.
 
 ## Release 1.1
 
-Release 1.1 is the last signed-off build. It has the escape ring's lock, and
-the current commit is not a release. Release 1.1 is the design and flow of
+Release 1.1 is the last release. It has the escape ring's lock. The current
+commit is signed off (see *Status*) but is not a release. Release 1.1 is the design and flow of
 commit `332a9de`, built as described
 under *Status* (runs c12 and t21). Its RTL and design are those of release
 1.0 (commit `5e2ef04`, runs c10 and t17); the flow now repeats its builds, and
@@ -183,7 +172,7 @@ from it. The place rule changed it after the freeze, for the ring's lock that
 `make ring-sim-lock` shows and the protocol models find (review item S1), in
 commits `76dc949` to `2f97f33`. Runs c14 to c18 and t23 to t27 are built from that RTL.
 The mends of the seam and the queues (review items S6 to S8) changed it again in
-commit `746c87d`, and runs c19 to c21, t28 and t29 are built from that RTL.
+commit `746c87d`, and runs c19 to c21 and t28 to t30 are built from that RTL.
 
 Build results go to `build/`, which is never committed.
 
