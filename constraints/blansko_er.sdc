@@ -207,6 +207,9 @@ if {$top_mode eq "shift"} {
         if {![llength $rxf_clock_pins]} {
             error "blansko_er.sdc: no register behind the partitions' rxf_* outputs"
         }
+        # A pin's own uncertainty replaces its clock's for both checks, so the
+        # pins keep scan_clk's setup uncertainty beside the larger hold one.
+        set_clock_uncertainty -setup [expr {0.03 * $scan_period}] $rxf_clock_pins
         set_clock_uncertainty -hold 28 $rxf_clock_pins
     }
 } else {
