@@ -64,7 +64,7 @@ check-floorplan-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
 reset-sim:
 	bash scripts/reset_sim.sh
 
-ci: bench bench-starve-bad early ci-flow check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad ring-loop-mesh ring-loop-switch
+ci: bench bench-starve-bad early ci-flow sdc-uncertainty-ci check-floorplan-ci test-check-floorplan reset-sim reset-sim-bad mutant-proof ring-sim ring-sim-drift ring-sim-lock ring-sim-bad ring-loop-mesh ring-loop-switch
 
 # The top's surviving mutant (completing held at 0 while idle) is proved to
 # change no output of its module; the same proof must fail on held at 1.
@@ -79,6 +79,7 @@ mutant-proof:
 # Sign-off: both levels to GDS, the command on each, and our own checks.
 # Each level's run writes to its own folder.
 signoff: signoff-er_channel signoff-blansko_er rate-switch-gls rate-switch-gls-bad flat-timing clock-report layout-figures test-reports scan-sim-final scan-sim-bad reset-sim \
+  sdc-uncertainty test-sdc-uncertainty \
   check-floorplan-er_channel check-floorplan-blansko_er test-check-floorplan-top
 
 signoff-er_channel: finish-er_channel

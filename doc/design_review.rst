@@ -235,7 +235,8 @@ Second reading
        +27.2 ps of hold at FF, and flat timing -1.6 ps.
      - moderate
      - The top's shift constraints give the registers behind ``rxf_*`` 20 ps
-       more hold uncertainty, so the top's hold repair covers the difference
+       more hold uncertainty, beside ``scan_clk``'s 300 ps of setup
+       uncertainty, so the top's hold repair covers the difference
        (12 ps left flat timing 1.2 ps short in t28; with 20 ps flat timing of
        t30 has +7.6 ps).
      - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).

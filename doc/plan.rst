@@ -811,7 +811,9 @@ partition outputs            80% of the period to    route lookup, arbitration a
 ``rxf_flit``, ``rxf_valid``  the top, 170 ps inside  follow them in one cycle; at 70% the top missed
 and ``rxf_reset``                                    setup by 54 ps on them (t23)
 setup uncertainty            3% of the period        the specification's clock limits
-hold uncertainty             8 ps
+hold uncertainty             8 ps; 28 ps in shift    flat timing found ``rxf_*`` launched up to 29 ps
+                             on the top's registers  earlier at FF than the partition's model gives
+                             behind ``rxf_*``        (t27); those pins keep 3% for setup as well
 derates                      5% on cells and nets,   the SRAM has a typical view only
                              10% on the SRAM
 setup repair margin          0 ps partition,         the routed top came out 44 ps slower on the crossbar

@@ -4,6 +4,9 @@ if {![info exists ::error_prefix]} {
     set ::error_prefix "FLAT TIMING ERROR"
 }
 
+# set_clock_uncertainty given to both checks (uncertainty_guard_*)
+source [file join [file dirname [file normalize [info script]]] sdc_uncertainty_guard.tcl]
+
 proc fail {message} {
     puts stderr "$::error_prefix: $message"
     exit 1
@@ -123,11 +126,17 @@ proc read_sdc_strict {file} {
         }
         ::sta::sta_warn_plain $id $message
     }
+    uncertainty_guard_start
     set status [catch {read_sdc $file} result]
     rename ::sta::sta_warn {}
     rename ::sta::sta_warn_plain ::sta::sta_warn
+    lassign [uncertainty_guard_verdict "flat, $::env(MODE)"] uncertainty_ok uncertainty_line
     if {$status} {
         fail "reading $file failed: $result"
+    }
+    puts $uncertainty_line
+    if {!$uncertainty_ok} {
+        fail $uncertainty_line
     }
     if {[llength $::sdc_misses]} {
         foreach miss $::sdc_misses {

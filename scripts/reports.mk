@@ -42,14 +42,14 @@ define flat_sessions
 endef
 
 # flat timing
-$(REPORTS_DIR)/flat_timing.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl
+$(REPORTS_DIR)/flat_timing.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl $(REPORT_SCRIPTS)/sdc_uncertainty_guard.tcl
 	$(call flat_sessions,$(REPORT_SCRIPTS)/flat_timing.tcl,$(REPORTS_WORK)/flat,FLAT_OUT=$(REPORTS_WORK)/flat)
 	@FLAT_COLLECT=1 FLAT_OUT=$(REPORTS_WORK)/flat FLAT_REPORT=$@ FLAT_TOP=blansko_er \
 	  FLAT_MODES='$(FLAT_MODES)' FLAT_CORNERS='$(FLAT_CORNERS)' $(TCLSH) $(REPORT_SCRIPTS)/flat_timing.tcl
 	@cat $@
 
 # clock trees
-$(REPORTS_DIR)/clock_report.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl $(REPORT_SCRIPTS)/clock_report.tcl
+$(REPORTS_DIR)/clock_report.txt: $(FLAT_INPUTS) $(FLOW_BUILD)/er_channel/lib/.unpacked $(REPORT_SCRIPTS)/flat_timing.tcl $(REPORT_SCRIPTS)/sdc_uncertainty_guard.tcl $(REPORT_SCRIPTS)/clock_report.tcl
 	$(call flat_sessions,$(REPORT_SCRIPTS)/clock_report.tcl,$(REPORTS_WORK)/clock,CLOCK_OUT=$(REPORTS_WORK)/clock)
 	@CLOCK_COLLECT=1 CLOCK_OUT=$(REPORTS_WORK)/clock CLOCK_REPORT=$@ FLAT_TOP=blansko_er \
 	  CLOCK_MODES='$(FLAT_MODES)' CLOCK_CORNERS='$(FLAT_CORNERS)' $(TCLSH) $(REPORT_SCRIPTS)/clock_report.tcl
@@ -115,4 +115,42 @@ test-slack-table:
 
 test-reports: test-flat-timing test-clock-report test-layout-figures test-slack-table
 
-.PHONY: flat-timing clock-report layout-figures test-flat-timing test-clock-report test-layout-figures test-slack-table test-reports
+# Clock uncertainty on both checks, in every mode of each level's SDC, read
+# on a level's database: $(1) level, $(2) database, $(3) modes
+define uncertainty_checks
+	@mkdir -p $(REPORTS_WORK)/uncertainty
+	@for mode in $(3); do \
+	  $(call level_env,$(1)) CHECK_ODB=$(2) MODE=$$mode $(OPENROAD) -no_init -no_splash -threads 2 -exit \
+	    $(REPORT_SCRIPTS)/check_sdc_uncertainty.tcl > $(REPORTS_WORK)/uncertainty/$(1)_$$mode.log 2>&1; status=$$?; \
+	  grep -h '^\(PASS\|FAIL\) uncertainty' $(REPORTS_WORK)/uncertainty/$(1)_$$mode.log \
+	    || { tail -n 5 $(REPORTS_WORK)/uncertainty/$(1)_$$mode.log; echo "FAIL uncertainty ($(1) $$mode): no verdict"; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+endef
+
+# $(1) test name, $(2) level, $(3) database, $(4) mode, $(5) sed case, $(6) expected message
+define uncertainty_case
+	@mkdir -p $(REPORTS_WORK)/tests
+	@sed -f $(FLOW_ROOT)/tests/cases/$(5).sed $(SDC_$(2)) > $(REPORTS_WORK)/tests/$(5).sdc
+	@$(call level_env,$(2)) SDC_FILE=$(REPORTS_WORK)/tests/$(5).sdc CHECK_ODB=$(3) MODE=$(4) \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit $(REPORT_SCRIPTS)/check_sdc_uncertainty.tcl \
+	  > $(REPORTS_WORK)/tests/$(5).log 2>&1; status=$$?; \
+	  $(call expect_failure,$(1),$(REPORTS_WORK)/tests/$(5).log,$(6))
+endef
+
+# on the final layouts; the top reads the partition's final views
+sdc-uncertainty: $(FLOW_BUILD)/er_channel/final.odb $(FLOW_BUILD)/blansko_er/final.odb $(FLOW_BUILD)/er_channel/final_views.txt
+	$(call uncertainty_checks,er_channel,$(FLOW_BUILD)/er_channel/final.odb,full half shift views)
+	$(call uncertainty_checks,blansko_er,$(FLOW_BUILD)/blansko_er/final.odb,full half shift)
+
+# the top's SDC with the shift setup uncertainty of the registers behind rxf_* left out
+test-sdc-uncertainty: $(FLOW_BUILD)/blansko_er/final.odb $(FLOW_BUILD)/er_channel/final_views.txt
+	$(call uncertainty_case,sdc_uncertainty top hold alone,blansko_er,$<,shift,sdc_uncertainty_rxf_hold_alone,^FAIL uncertainty .blansko_er shift.*CLK and [0-9]* more: -hold alone)
+
+# CI: the partition's SDC after global placement, and with its clocks' setup uncertainty left out
+sdc-uncertainty-ci: $(FLOW_BUILD)/er_channel/3_1_global_place.odb
+	$(call uncertainty_checks,er_channel,$<,full half shift views)
+	$(call uncertainty_case,sdc_uncertainty partition hold alone,er_channel,$<,full,sdc_uncertainty_clock_hold_alone,^FAIL uncertainty .er_channel full.*: -hold alone)
+
+.PHONY: flat-timing clock-report layout-figures test-flat-timing test-clock-report test-layout-figures test-slack-table test-reports \
+  sdc-uncertainty test-sdc-uncertainty sdc-uncertainty-ci
