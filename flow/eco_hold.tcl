@@ -170,8 +170,33 @@ global_connect
 # (DRT-1231), as it did on a scan-enable pin in t13's first try. That net's
 # wires go too, and the router runs again. A try that ends with violations
 # (t14's second try kept 28, shorts and spacing between new and old nets)
-# sends the nets that the report names back to the router. After four tries
-# the stage fails rather than write a database with violations.
+# sends the nets that the report names back to the router, with every signal
+# net of the cells within ECO_RIPUP_HALO um of a violation, a halo that grows
+# with each try. With the named nets alone, t31's second and third tries each
+# ended on the same 124 violations, in the band under the partitions' rxf_*
+# pins. Clock nets keep their wires unless a violation names them. After
+# five tries the stage fails rather than write a database with violations.
+proc nets_near {block boxes halo} {
+    set nets {}
+    set margin [dbu $halo]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin &&
+                [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                        lappend nets $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $nets
+}
 proc free_nets {nets} {
     set freed 0
     foreach net $nets {
@@ -186,7 +211,7 @@ proc free_nets {nets} {
 set route_start [clock seconds]
 set log $level_dir/logs/eco_hold.log
 set drc_file $level_dir/5_4_route_drc.rpt
-set tries 4
+set tries 5
 for {set attempt 1} {1} {incr attempt} {
     set seen [file size $log]
     file delete -force $drc_file
@@ -219,6 +244,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set violations 0
     set names {}
+    set boxes {}
     if {[file exists $drc_file]} {
         set drc [open $drc_file r]
         set text [read $drc]
@@ -226,6 +252,13 @@ for {set attempt 1} {1} {incr attempt} {
         set violations [regexp -all -line {^\s*violation type} $text]
         foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
             lappend names $name
+        }
+        set number {(-?[0-9.]+)}
+        foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+            lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        }
+        if {[llength $boxes] != $violations} {
+            error "read [llength $boxes] boxes for $violations violations in $drc_file"
         }
     }
     if {$violations == 0} {
@@ -242,11 +275,13 @@ for {set attempt 1} {1} {incr attempt} {
         }
         lappend nets $net
     }
+    set halo [expr {$attempt * $::env(ECO_RIPUP_HALO)}]
+    set nets [concat $nets [nets_near $block $boxes $halo]]
     set freed [free_nets [sort_by_name $nets]]
     if {$freed == 0} {
         error "detailed route ended with $violations violations on no net with wires, see $drc_file"
     }
-    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again"
+    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again, those named and those of cells within $halo um"
 }
 report_line $handle "detailed route [expr {[clock seconds] - $route_start}] s, $violations router violations"
 report_line $handle "eco hold: [expr {[clock seconds] - $start}] s"

@@ -93,8 +93,8 @@ those tools is read.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the floorplan and scan target check and its failing case, the reset simulation and its failing case, and the ring simulations |
-| `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, the reset simulation, and the floorplan and scan check of both levels with the top's failing cases |
+| `make ci` | bench, coverage and mutants on the RTL for both levels, the proof of the top's surviving mutant, the early constraint check of each level, the partition through global placement with its gate on unconstrained endpoints, unmatched names, macros and supplies, the check that each of its SDC's clocks and pins with clock uncertainty has it for both setup and hold in every mode, and that check's failing case, the floorplan and scan target check and its failing case, the reset simulation and its failing case, and the ring simulations |
+| `make signoff` | both levels from synthesis to GDS, `signoff run` on each, flat timing, the clock report, outlines, utilization and SLVT share, the tests of those scripts, the shift simulation through every chain of the final netlists and its failing case, the reset simulation, the floorplan and scan check of both levels with the top's failing cases, and the clock uncertainty check of both SDCs in every mode on the final layouts (flat timing makes it too) with the top's failing case |
 | `make finish-er_channel final-views-er_channel finish-blansko_er` | the layouts alone; both levels include the two ECO stages on the routed database: cells on setup-failing paths and drivers of slow nets to their SLVT twins, then buffers on nets still over the slew limit and a shift-mode hold repair, with the touched nets routed again; the top then takes a second round of SLVT swaps for setup, with its hold buffers kept |
 | `make flat-timing clock-report layout-figures` | our own reports on the final layouts, in `build/reports` |
 | `make model` | the protocol models (outside CI, about 12 minutes); `make model-findings` rebuilds their counterexamples |
