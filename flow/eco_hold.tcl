@@ -171,15 +171,20 @@ global_connect
 # wires go too, and the router runs again. A try that ends with violations
 # (t14's second try kept 28, shorts and spacing between new and old nets)
 # sends the nets that the report names back to the router, with every signal
-# net of the cells within ECO_RIPUP_HALO um of a violation, a halo that grows
-# with each try. With the named nets alone, t31's second and third tries each
-# ended on the same 124 violations, in the band under the partitions' rxf_*
-# pins. Clock nets keep their wires unless a violation names them. After
-# five tries the stage fails rather than write a database with violations.
+# net of the standard cells within ECO_RIPUP_HALO um of a violation (an SRAM
+# or a partition would free hundreds of nets), a halo that grows by as much
+# with each such try: 822 nets at 0.5 um around t31's 124 violations. With
+# the named nets alone, t31's second and third tries each ended on the same
+# 124 violations, in the band under the partitions' rxf_* pins. Clock nets
+# keep their wires unless a violation names them. After five tries the stage
+# fails rather than write a database with violations.
 proc nets_near {block boxes halo} {
     set nets {}
     set margin [dbu $halo]
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         set box [$inst getBBox]
         foreach area $boxes {
             lassign $area x1 y1 x2 y2
@@ -212,6 +217,7 @@ set route_start [clock seconds]
 set log $level_dir/logs/eco_hold.log
 set drc_file $level_dir/5_4_route_drc.rpt
 set tries 5
+set violation_tries 0
 for {set attempt 1} {1} {incr attempt} {
     set seen [file size $log]
     file delete -force $drc_file
@@ -275,7 +281,8 @@ for {set attempt 1} {1} {incr attempt} {
         }
         lappend nets $net
     }
-    set halo [expr {$attempt * $::env(ECO_RIPUP_HALO)}]
+    incr violation_tries
+    set halo [expr {$violation_tries * $::env(ECO_RIPUP_HALO)}]
     set nets [concat $nets [nets_near $block $boxes $halo]]
     set freed [free_nets [sort_by_name $nets]]
     if {$freed == 0} {
