@@ -170,34 +170,19 @@ global_connect
 # (DRT-1231), as it did on a scan-enable pin in t13's first try. That net's
 # wires go too, and the router runs again. A try that ends with violations
 # (t14's second try kept 28, shorts and spacing between new and old nets)
-# sends the nets that the report names back to the router, with every signal
-# net of the standard cells within ECO_RIPUP_HALO um of a violation (an SRAM
-# or a partition would free hundreds of nets), a halo that grows by as much
-# with each such try: 822 nets at 0.5 um around t31's 124 violations. With
-# the named nets alone, t31's second and third tries each ended on the same
-# 124 violations, in the band under the partitions' rxf_* pins. Clock nets
-# keep their wires unless a violation names them. After five tries the stage
-# fails rather than write a database with violations.
-proc nets_near {block boxes halo} {
+# sends the nets that the report names back to the router. If a later try
+# ends with violations again, every signal net loses its wires and the router
+# routes them all again on the global route's guides; clock nets keep theirs
+# unless a violation names them. t31's tries with the named nets alone each
+# ended on the same 124 violations, in the band under the partitions' rxf_*
+# pins, and a third that also freed the nets of every standard cell within
+# 0.5 um of them (922 nets) had 161 after five passes. After five tries the
+# stage fails rather than write a database with violations.
+proc all_signal_nets {block} {
     set nets {}
-    set margin [dbu $halo]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin &&
-                [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                        lappend nets $net
-                    }
-                }
-                break
-            }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
         }
     }
     return $nets
@@ -250,7 +235,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set violations 0
     set names {}
-    set boxes {}
     if {[file exists $drc_file]} {
         set drc [open $drc_file r]
         set text [read $drc]
@@ -258,13 +242,6 @@ for {set attempt 1} {1} {incr attempt} {
         set violations [regexp -all -line {^\s*violation type} $text]
         foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
             lappend names $name
-        }
-        set number {(-?[0-9.]+)}
-        foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-            lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-        }
-        if {[llength $boxes] != $violations} {
-            error "read [llength $boxes] boxes for $violations violations in $drc_file"
         }
     }
     if {$violations == 0} {
@@ -282,13 +259,16 @@ for {set attempt 1} {1} {incr attempt} {
         lappend nets $net
     }
     incr violation_tries
-    set halo [expr {$violation_tries * $::env(ECO_RIPUP_HALO)}]
-    set nets [concat $nets [nets_near $block $boxes $halo]]
+    set what "those named"
+    if {$violation_tries > 1} {
+        set nets [concat $nets [all_signal_nets $block]]
+        set what "those named and every signal net"
+    }
     set freed [free_nets [sort_by_name $nets]]
     if {$freed == 0} {
         error "detailed route ended with $violations violations on no net with wires, see $drc_file"
     }
-    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again, those named and those of cells within $halo um"
+    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again, $what"
 }
 report_line $handle "detailed route [expr {[clock seconds] - $route_start}] s, $violations router violations"
 report_line $handle "eco hold: [expr {[clock seconds] - $start}] s"

@@ -83,9 +83,7 @@ ECO_HOLD_MARGIN_er_channel ?= 25
 ECO_HOLD_MARGIN_blansko_er ?= 30
 # nets still over ECO_SLEW_LIMIT at SS after the SLVT ECO get this buffer halfway
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_R
-# the halo (um) around a router violation whose cells' nets a retry frees, times the retry
-ECO_RIPUP_HALO ?= 0.5
-eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_RIPUP_HALO=$(ECO_RIPUP_HALO)
+eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
 # SLVT cells with this much setup slack (ps) after their LVT twin, in full and
 # half mode, take that twin in the ECO (flow/vt_recover.tcl); empty for none.
 # The partition's repairs left 26.1% of its cells in SLVT (run c20), against
