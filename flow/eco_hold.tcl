@@ -124,7 +124,25 @@ foreach inst [$block getInsts] {
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+# ECO_CELL_PAD, where set, keeps the new cells that many sites from their
+# neighbours. On t31's routed top the 144 new cells at the usual padding
+# clustered beside the receive registers under the partitions' rxf_* pins,
+# and the router kept the same 124 violations there through four tries, the
+# last with every signal net's wires taken away.
+if {[info exists ::env(ECO_CELL_PAD)] && $::env(ECO_CELL_PAD) ne ""} {
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $places [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    set new_cells [get_cells $new_cells]
+    set_placement_padding -instances $new_cells -left $::env(ECO_CELL_PAD) -right $::env(ECO_CELL_PAD)
+}
 detailed_placement
+if {[info exists new_cells]} {
+    set_placement_padding -instances $new_cells -left 0 -right 0
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -170,23 +188,8 @@ global_connect
 # (DRT-1231), as it did on a scan-enable pin in t13's first try. That net's
 # wires go too, and the router runs again. A try that ends with violations
 # (t14's second try kept 28, shorts and spacing between new and old nets)
-# sends the nets that the report names back to the router. If a later try
-# ends with violations again, every signal net loses its wires and the router
-# routes them all again on the global route's guides; clock nets keep theirs
-# unless a violation names them. t31's tries with the named nets alone each
-# ended on the same 124 violations, in the band under the partitions' rxf_*
-# pins, and a third that also freed the nets of every standard cell within
-# 0.5 um of them (922 nets) had 161 after five passes. After five tries the
-# stage fails rather than write a database with violations.
-proc all_signal_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
+# sends the nets that the report names back to the router. After four tries
+# the stage fails rather than write a database with violations.
 proc free_nets {nets} {
     set freed 0
     foreach net $nets {
@@ -201,8 +204,7 @@ proc free_nets {nets} {
 set route_start [clock seconds]
 set log $level_dir/logs/eco_hold.log
 set drc_file $level_dir/5_4_route_drc.rpt
-set tries 5
-set violation_tries 0
+set tries 4
 for {set attempt 1} {1} {incr attempt} {
     set seen [file size $log]
     file delete -force $drc_file
@@ -258,17 +260,11 @@ for {set attempt 1} {1} {incr attempt} {
         }
         lappend nets $net
     }
-    incr violation_tries
-    set what "those named"
-    if {$violation_tries > 1} {
-        set nets [concat $nets [all_signal_nets $block]]
-        set what "those named and every signal net"
-    }
     set freed [free_nets [sort_by_name $nets]]
     if {$freed == 0} {
         error "detailed route ended with $violations violations on no net with wires, see $drc_file"
     }
-    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again, $what"
+    report_line $handle "detailed route try $attempt ended with $violations violations; $freed nets to route again"
 }
 report_line $handle "detailed route [expr {[clock seconds] - $route_start}] s, $violations router violations"
 report_line $handle "eco hold: [expr {[clock seconds] - $start}] s"

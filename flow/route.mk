@@ -83,7 +83,10 @@ ECO_HOLD_MARGIN_er_channel ?= 25
 ECO_HOLD_MARGIN_blansko_er ?= 30
 # nets still over ECO_SLEW_LIMIT at SS after the SLVT ECO get this buffer halfway
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_R
-eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
+# sites kept beside the hold ECO's new cells at the top (flow/eco_hold.tcl)
+ECO_CELL_PAD_blansko_er ?= 4
+eco_hold_settings = ECO_HOLD_MODE=$(ECO_HOLD_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
+  $(if $(ECO_CELL_PAD_$(1)),ECO_CELL_PAD=$(ECO_CELL_PAD_$(1)))
 # SLVT cells with this much setup slack (ps) after their LVT twin, in full and
 # half mode, take that twin in the ECO (flow/vt_recover.tcl); empty for none.
 # The partition's repairs left 26.1% of its cells in SLVT (run c20), against
