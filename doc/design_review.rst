@@ -238,5 +238,5 @@ Second reading
        more hold uncertainty, beside ``scan_clk``'s 300 ps of setup
        uncertainty, so the top's hold repair covers the difference
        (12 ps left flat timing 1.2 ps short in t28; with 20 ps flat timing of
-       t30 has +7.6 ps).
+       t30 has +7.6 ps and of t32 +7.3 ps).
      - Flat timing in ``make signoff`` (``build/reports/flat_timing.txt``).

@@ -419,11 +419,21 @@ repeatability                     Builds repeat at the flow's pinned thread coun
                                   empty ``build/`` on ``332a9de``) gave the same databases, DEFs and
                                   netlists at both levels; GDS and SPEF differ only in their dates. The
                                   partition's SS timing view held the same arcs in another order.
+                                  c22, built from an empty ``build/`` on a new machine, gave c21's
+                                  sign-off figures. The top's routing on the constraints of
+                                  ``746568b`` (t31) came out at -22.6 ps where t29 had -25.6 ps on the
+                                  same global route figures; whether the changed shift constraints or
+                                  the router made the difference was not traced.
 shift hold at ``scan_in``         The thinnest margin of the design is shift hold at FF from the
                                   partition's ``scan_in`` pins into its skid buffer, +2.0 ps at the
                                   partition's sign-off (c12) and +6.7 ps flat (t21). Both meet; a
                                   tester's scan-in timing should keep to the SDC's budget.
 routed hold ECO                   On t14's database the ECO's detailed route ended with 28 violations in
-                                  each of four tries, and the stage failed as it is written to. The
-                                  cause was not traced; no later build met it.
+                                  each of four tries, and the stage failed as it is written to. t31 met
+                                  it again with 124 violations beside clusters of new cells under the
+                                  partitions' ``rxf_*`` pins, which neither a wider rip-up nor a reroute
+                                  of every signal net cleared. The top's hold ECO now keeps its new
+                                  cells 4 sites from their neighbours, and t32 routed with 0
+                                  violations in its first try. The partition keeps the usual padding.
+                                  See ``runs/c22_t31_t32_uncertainty.rst``.
 ================================  =========================================================================

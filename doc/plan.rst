@@ -906,8 +906,9 @@ the ECO.
      - A buffer halfway on each net still over 300 ps of slew, then hold
        with 25 ps in the partition and 30 ps at the top, on the routed
        database after the SLVT ECO, read on its extracted wires. The cells that were there stay put while the new
-       ones are legalized; the nets they touch lose their wires and are
-       routed again, globally and then in detail.
+       ones are legalized, at the top 4 sites from their neighbours; the
+       nets they touch lose their wires and are routed again, globally and
+       then in detail.
      - shift
      - SS and FF together, propagated clocks
 

@@ -648,6 +648,39 @@ standard-cell area without taps and fill.
      - SIGNOFF PASS, 29 checks; 0 router violations
      - 46,301 cells, 8.6% SLVT (170 swaps after the hold ECO)
      - :doc:`t29_t30_top_signoff`
+   * - c22
+     - er_channel
+     - ``746568b`` from an empty ``build/``; sign-off again on ``7656f51``
+     - sign-off
+     - +3.9 / +3.9 / +4191 at sign-off
+     - 0 / 0
+     - +20.0 ps (FF, shift); +41.7 ps on the seam output window (SS)
+     - 0
+     - SIGNOFF PASS, 27 checks, the figures of c21
+     - 22,490 cells, 4.5% SLVT
+     - :doc:`c22_t31_t32_uncertainty`
+   * - t31
+     - blansko_er
+     - ``8d04420`` to ``fdf7a16``
+     - routed hold ECO, failed
+     - +20.0 at global route; -22.6 routed, +15.3 after the SLVT ECO
+     - 0 / 0
+     - shift: 125 endpoints under 30 ps after routing (worst +9.2)
+     - 0
+     - 0 router violations in routing; the hold ECO's route kept 124 in every try, with a 0.5 um rip-up halo and with every signal net rerouted
+     - 139 hold and 5 slew buffers in the ECO
+     - :doc:`c22_t31_t32_uncertainty`
+   * - t32
+     - blansko_er
+     - ``bf183fc``
+     - sign-off
+     - +16.1 / +16.1 / +3935 at sign-off
+     - 0 / 0
+     - +23.1 ps (FF, full); +28.6 ps (FF, shift); +25.3 ps on the seam output window (SS)
+     - 0
+     - SIGNOFF PASS, 29 checks; 0 router violations, the hold ECO's new cells 4 sites apart
+     - 46,301 cells, 8.6% SLVT (176 swaps after the hold ECO)
+     - :doc:`c22_t31_t32_uncertainty`
 
 Function runs
 -------------

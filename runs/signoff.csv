@@ -17,15 +17,15 @@ blansko_er,core_area_um2,45136.5
 blansko_er,die_area_um2,46074
 blansko_er,excepted_endpoints,2204
 blansko_er,exceptions,19
-blansko_er,hold_slack_ns,0.014111
+blansko_er,hold_slack_ns,0.023089
 blansko_er,max_delays_ns,11
 blansko_er,multicycles,-1
 blansko_er,period_ns,1
-blansko_er,power_mw,136.68
+blansko_er,power_mw,136.681
 blansko_er,setup_slack_ns,0.013934
 blansko_er,synth_cells,26044
 blansko_er,timed_endpoints,37431
-blansko_er,wire_length_um,422188
+blansko_er,wire_length_um,422393
 er_channel,bench_cycles,2814
 er_channel,bench_eject_through_wait_cycles,14
 er_channel,bench_entering_single_permille,166

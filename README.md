@@ -12,34 +12,42 @@ full rate, half rate and scan shift.
 
 ![The routed top](doc/images/blansko_er_routed.png)
 
-The routed top of run t30, 256.6 x 179.55 um: the four partitions under the
+The routed top of run t32, 256.6 x 179.55 um: the four partitions under the
 seam pins with their seam buffer rows above them, the eight SRAMs upright in
 the band below, the mesh ports on the south edge and the pass-through bus
 west and east.
 
-**Status.** Both levels are signed off on the current RTL: one `make -k -j3 signoff` on commit `fa7811f` gave SIGNOFF PASS for the partition (c21) and the top (t30), and every script of our own that it ran passed. Flat timing, the clock report and the layout figures were up to date from the make before it on the same databases (commit `1d95593`), where they passed. The RTL is that of `746c87d`, with the mends of the
-seam and the queues (design review S6 to S8): a core reset sends nothing
-until the pads, the ejection and injection queues count places of one
-maximum packet, and a sender counts no stop low cycles toward a steady low
-until 11 cycles after a rate switch or a reset. One clone whose `build/`
-started empty at `746c87d` built the runs, each later commit rerunning the
-stages whose inputs changed
-([runs/c21_t29_forward_clock.rst](runs/c21_t29_forward_clock.rst),
-[runs/t29_t30_top_signoff.rst](runs/t29_t30_top_signoff.rst)):
+**Status.** Both levels are signed off on the current RTL and constraints.
+The layouts were built from an empty `build/` on commit `746568b`, each
+later commit rerunning the stages whose inputs changed, up to `bf183fc`
+([runs/c22_t31_t32_uncertainty.rst](runs/c22_t31_t32_uncertainty.rst)):
 
-- `er_channel` (run c21, whose databases are those of commit `1c8ed46`):
-  SIGNOFF PASS, 27 checks. Its forwarded clock's delay cell stands beside
-  the NOR that it drives (t28's seam window miss came from the 9.3 um
-  between them), and its ECO puts SLVT cells with 30 ps of setup slack to
-  spare on their LVT twins, which leaves 4.5% SLVT cells.
-- `blansko_er` (run t30, commit `1d95593`): SIGNOFF PASS, 29 checks. t29, the same layout
-  without its last ECO stage, passed every check but setup, which missed by
-  19.8 ps at SS on paths from `mo2_ready` through two buffers of the routed
-  hold ECO. That ECO repairs shift hold and times setup only in shift, so
-  the top now takes a second round of SLVT swaps after it, with the hold
-  buffers left as they are.
-- The top's mutant 29 is caught by the bench's `starve` test, and
-  `make bench-starve-bad` shows that test failing on its shape.
+- `er_channel` (run c22): SIGNOFF PASS, 27 checks, in `make -k -j3 signoff`
+  on `746568b` and again on `7656f51`, with the figures of c21. Later
+  commits reran its hold ECO, which wrote the same database each time.
+- `blansko_er` (run t32, commit `bf183fc`): SIGNOFF PASS, 29 checks, from
+  `signoff run signoff/blansko_er.toml -j 8 --record` after
+  `make finish-blansko_er`. Beside it, `make -k -j2` ran every other
+  target of `make signoff` (rate switch GLS and its failing case, flat
+  timing, clock report, layout figures, the tests of those scripts, the
+  scan shift simulations and their failing case, the reset simulation,
+  the clock uncertainty checks and their failing case, and the floorplan
+  and scan checks with their failing cases); all passed. No single
+  `make signoff` ran on `bf183fc`.
+- The top's shift constraints give the registers behind the partitions'
+  `rxf_*` outputs scan_clk's 3% setup uncertainty beside their 28 ps of
+  hold uncertainty; before `746568b` those pins had none for setup in
+  shift. `make sdc-uncertainty` checks that every clock, pin and clock
+  pair with uncertainty has it for both checks, in every mode of both
+  SDCs.
+- The top's hold ECO keeps its new cells 4 sites from their neighbours
+  while they are legalized. Without that, t31's ECO route kept 124
+  violations beside clustered new cells under the `rxf_*` pins and the
+  stage failed.
+- The RTL is that of `746c87d`, with the mends of the seam and the queues
+  (design review S6 to S8). The top's mutant 29 is caught by the bench's
+  `starve` test, and `make bench-starve-bad` shows that test failing on its
+  shape.
 
 What stays open is in [signoff/pending](signoff/pending): the top's mutant 101, which our own proof shows changes no output. `make release` and `make handoff` were not run on these layouts. One target
 of the requirements is missed: one-flit streams across the seam run at 166
@@ -52,32 +60,33 @@ Figures come from the runs in [runs/](runs/README.rst), which name their
 commits. Sign-off figures are the `signoff` command's; the flat timing and
 clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
-typical-only model and are estimates. c21 and t30 are the layouts of the
-`make -k -j3 signoff` on `fa7811f` named under *Status*; the bench figures
-come from c21's sign-off in that run, on the RTL of `746c87d`.
+typical-only model and are estimates. c22 and t32 are the layouts named
+under *Status*; the bench figures come from c22's sign-off in
+`make -k -j3 signoff` on `7656f51`, on the RTL of `746c87d`, and the flat
+timing, clock and layout figures from `make -k -j2` on `bf183fc`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c21 `fa7811f` | met |
-| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c21 `fa7811f` | met |
-| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c21 `fa7811f` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
+| Full-rate throughput, least channel direction | 999 flits / 1000 cycles | 1000 | bench `workload`, c22 `7656f51` | met |
+| Half-rate throughput | 499 flits / 1000 cycles | 500 | bench `half`, c22 `7656f51` | met |
+| One-flit packets across the seam, through and entering | one flit per cycle per channel and direction at full rate | 166 and 166 per 1000 cycles | bench, c22 `7656f51` | missed: the stop rule allows two heads in any 11 transmit cycles (750 and 500 before the place rule) |
 | Escape ring, no lock | no lock | rings of two bridges drain in every run (`make ring-sim ring-sim-drift`); one top looped on itself drains through a mesh path that keeps places and across 80 rate switches (`make ring-loop-mesh ring-loop-switch`); the earlier rules lock (`make ring-sim-lock`, and the loop's broken variants) | `4bf8b88` | met in simulation and the models; a mesh path counted in flits still locks, which the interface rules out |
-| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c21 `fa7811f` | met |
-| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,024 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c21 `fa7811f` | met |
-| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c21 `fa7811f` | met |
-| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.9 ps (SS, `rxf_reset` output), hold +20.0 ps (FF, shift), +41.7 ps on the `so_data` window's hold side (SS); DRC and LVS pass; 0 router violations | c21 `fa7811f` | closed |
-| Partition IR drop, power | at most 1% a level | 0.31% (VDD), 0.35% (VSS); 12.73 mW on the workload at TT, 0.036 mW of it leakage | c21 `fa7811f` | met |
-| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c21 `fa7811f` | met |
-| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +16.0 ps at SS (full and half), +13.9 ps on the seam outputs at FF (half); hold +24.4 ps (FF, full), +14.1 ps (FF, shift, `scan_out[11]`), +25.3 ps on the `so_data` window's hold side (SS; t28 missed it by 14.2); electrical, DRC, LVS, crossings, IR (0.62% VDD, 0.62% VSS, estimate) pass; 136.7 mW on the workload at TT (estimate); coverage 99.5% / 99.1%, mutants 30 of 30 and 19 of 20 | t30 `fa7811f` | closed |
-| Top routing | no overflow, no violations | 0 router violations in routing and in the routed hold ECO (139 buffers, 285 nets routed again); global route setup +20.0 ps, hold +17.4 ps after one repair round | t30 `fa7811f` (same routing as t29) | met |
-| Flat timing across the hierarchy | setup and hold 0 ps | setup +13.8 ps (SS, full), +18.7 ps (SS, half); hold +24.9 ps (FF, full and half), +7.6 ps in shift at FF (`u_ch1` FIFO register to `u_rx1.hold_data`; t28 had -1.2 ps) | t30 `fa7811f` | met |
-| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 382.8 ps; skew among registers 58.6 ps at SS (44.7 at FF); 178.0 to 188.4 ps to the partition pins, 167.7 to 170.5 ps inside | t30 `fa7811f` | met |
-| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 228.2 to 231.0 ps at full rate (SS); skew 28.8 to 30.2 ps; seam flops within 5.2 ps | t30 `fa7811f` | met |
-| `rx_clkN` | 350 ps, 80 ps skew | 156.0 to 156.3 ps, skew 18.3 ps (SS) | t30 `fa7811f` | met |
-| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement, 65.1% final | c21 `fa7811f` | met |
-| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t30 `fa7811f` | met |
-| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,490 (c21) / 46,301 (t30) in the final layouts | c21, t30 | within the partition's limit |
-| SLVT share | at most 25% of cells | partition 4.5% (1,017 of 22,490), top 8.6% (3,996 of 46,301) | c21, t30 `fa7811f` | met |
+| No flit after a core reset until the pads | none | none in 10 resets at random phases after idle seams at both rates, and 2 during a packet at half rate | bench `reset_core`, c22 `7656f51` | met |
+| Rate switch under traffic, shortest pulse at the rate mux and at `tx_clk` | 450 ps, no flit lost | gate level on the routed partition: `tx_clk_mux` 494 ps (SS) and 497 ps (FF), `tx_clk` 492 and 495 ps; 3,024 flits checked at each corner, none lost or doubled | `make rate-switch-gls`, c22 `bf183fc` | met |
+| Head latency, seam pins to ejection SRAM write | 9 core cycles | 9 by design; 10 measured to `moP` against a bound of 12 | bench `latency`, c22 `7656f51` | met |
+| Partition sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +3.9 ps (SS, `rxf_reset` output), hold +20.0 ps (FF, shift), +41.7 ps on the `so_data` window's hold side (SS); DRC and LVS pass; 0 router violations | c22 `7656f51` | closed |
+| Partition IR drop, power | at most 1% a level | 0.31% (VDD), 0.35% (VSS); 12.73 mW on the workload at TT, 0.036 mW of it leakage | c22 `7656f51` | met |
+| Partition coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% / 98.3%; 100% (30 of 30) and 100% (20 of 20) | c22 `7656f51` | met |
+| Top sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +16.1 ps at SS (full and half), +13.9 ps on the seam outputs at FF (half); hold +23.1 ps (FF, full, `scan_out[29]`), +28.6 ps (FF, shift), +25.3 ps on the `so_data` window's hold side (SS); electrical, DRC, LVS, crossings, IR (0.62% VDD, 0.62% VSS, estimate) pass; 136.7 mW on the workload at TT (estimate); coverage 99.5% / 99.1%, mutants 30 of 30 and 19 of 20 | t32 `bf183fc` | closed |
+| Top routing | no overflow, no violations | 0 router violations in routing and in the routed hold ECO (139 hold and 5 slew buffers, 285 nets routed again, new cells 4 sites from their neighbours); global route setup +20.0 ps, hold +17.4 ps after one repair round | t32 `bf183fc` | met |
+| Flat timing across the hierarchy | setup and hold 0 ps | setup +13.8 ps (SS, full), +18.7 ps (SS, half); hold +24.9 ps (FF, full and half), +7.3 ps in shift at FF | t32 `bf183fc` | met |
+| `core_clk` over both levels | 600 ps insertion, 100 ps skew; 330 ps to each partition pin, 250 ps inside | insertion 383.1 ps; skew among registers 58.6 ps at SS (44.7 at FF); 178.3 to 188.8 ps to the partition pins, 167.6 to 170.5 ps inside | t32 `bf183fc` | met |
+| `tx_clkN` from the partition pin, both rates | 420 ps, 80 ps skew; seam flops within 10 ps | 228.2 to 231.0 ps at full rate (SS); skew 28.8 to 30.1 ps; seam flops within 5.2 ps | t32 `bf183fc` | met |
+| `rx_clkN` | 350 ps, 80 ps skew | 156.0 to 156.3 ps, skew 18.3 ps (SS) | t32 `bf183fc` | met |
+| Outline, partition | 2:1, 58% at placement; at most 5,832 um2 | die 54.0 x 108.0 um (5,832 um2), 58.8% at placement, 65.1% final | c22 `7656f51` | met |
+| Outline, top | at most 46,100 um2 | die 256.6 x 179.55 um (46,074 um2) | t32 `bf183fc` | met |
+| Cells, partition / top (limits 42,000 / 32,000 at synthesis) | plan 21,000 / 16,000 | partition 19,718 at synthesis; 22,490 (c22) / 46,301 (t32) in the final layouts | c22, t32 | within the partition's limit |
+| SLVT share | at most 25% of cells | partition 4.5% (1,017 of 22,490), top 8.6% (4,002 of 46,301) | c22, t32 `bf183fc` | met |
 
 The figures of release 1.1 (c13 and t22, the design before the place rule) and
 of c18 and t27 are in the runs table.
@@ -108,16 +117,18 @@ The flow pins its thread count (8, and 8 for detailed routing), and at that
 count its builds repeat: three builds of the flow of `332a9de` gave the same
 final databases, DEFs and netlists at both levels, byte for byte (the GDS and
 SPEF differ only in their dates). A run at another thread count gives another
-layout, which needs its own sign-off. On
-this machine (15 cores) the partition takes about 12 minutes to its final
-views. The top takes about 90 minutes from its clock step to its final
-database (t30: clock step 11, routing 56, the three ECO stages 22 and the
-finish 2). The partition's sign-off run takes about 45 minutes and the top's
-about an hour, after it, so `make -j3 signoff` on laid-out databases takes
-close to two hours. `.ci/run` passed in a clean clone with an empty HOME on `1d95593`, the code
-of t30, in 1,976 s, and on `fa7811f`, the commit of the sign-off run, in
-2,250 s, each beside a sign-off run. It now includes `make bench-starve-bad`,
-about 11 minutes.
+layout, which needs its own sign-off. The top of t31, built from an empty
+`build/` on another machine of this kind, routed to other figures than t29 on
+the same global route figures; that cause was not traced (see the run
+record). On this machine (15 cores) the partition took about 30 minutes from
+an empty `build/` to its final views, and the top about 48 minutes from its
+clock step to its final database (t32: clock step 7, routing 30, the three
+ECO stages 10 and the finish 1). The partition's sign-off run takes about 45
+minutes and the top's 28 (t32) to 65, after it, so `make -j3 signoff` on
+laid-out databases takes up to two hours. `.ci/run` passed in a clean clone
+with an empty HOME on `bf183fc` in 846 s, beside the top's sign-off run; it
+includes `make bench-starve-bad` and the partition's clock uncertainty
+check.
 
 ## Release 1.1
 
@@ -172,7 +183,7 @@ from it. The place rule changed it after the freeze, for the ring's lock that
 `make ring-sim-lock` shows and the protocol models find (review item S1), in
 commits `76dc949` to `2f97f33`. Runs c14 to c18 and t23 to t27 are built from that RTL.
 The mends of the seam and the queues (review items S6 to S8) changed it again in
-commit `746c87d`, and runs c19 to c21 and t28 to t30 are built from that RTL.
+commit `746c87d`, and runs c19 to c22 and t28 to t32 are built from that RTL.
 
 Build results go to `build/`, which is never committed.
 
