@@ -650,7 +650,7 @@ standard-cell area without taps and fill.
      - :doc:`t29_t30_top_signoff`
    * - c22
      - er_channel
-     - ``746568b`` from an empty ``build/``; sign-off again on ``7656f51``
+     - ``746568b`` from an empty ``build/``; sign-off again on ``7656f51`` and ``03fa1f0``
      - sign-off
      - +3.9 / +3.9 / +4191 at sign-off
      - 0 / 0
@@ -672,7 +672,7 @@ standard-cell area without taps and fill.
      - :doc:`c22_t31_t32_uncertainty`
    * - t32
      - blansko_er
-     - ``bf183fc``
+     - ``bf183fc``; sign-off again on ``03fa1f0``
      - sign-off
      - +16.1 / +16.1 / +3935 at sign-off
      - 0 / 0

@@ -100,8 +100,15 @@ their failing cases, and the clock uncertainty checks
 (``runs/excerpts/t32_sdc_uncertainty.txt``). In the top's shift mode 1,201
 objects carry uncertainty, each with both checks; with the new setup line
 left out the check fails on 1,196 register clock pins with ``-hold`` alone.
-No single ``make signoff`` ran on ``bf183fc``; the partition's sign-off is
-that of ``7656f51``, whose partition databases are the same.
+The partition's sign-off there is that of ``7656f51``, whose partition
+databases are the same.
+
+Then one ``make -k -j3 signoff`` on ``03fa1f0`` (these records, with the
+layouts of ``bf183fc`` up to date) rebuilt no stage and exited 0 in 2,615 s:
+SIGNOFF PASS for c22 (27 checks) and t32 (29 checks), with the figures above
+(``runs/signoff.csv`` did not change), and every script of our own that it
+ran passed. Flat timing, the clock report and the layout figures were up to
+date from the make on ``bf183fc`` and did not run again.
 
 ``.ci/run`` passed in a clean clone of ``bf183fc`` with an empty HOME in
 846 s, and in a clone of ``8d04420`` in about 22 minutes, where its exit

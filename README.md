@@ -22,18 +22,16 @@ The layouts were built from an empty `build/` on commit `746568b`, each
 later commit rerunning the stages whose inputs changed, up to `bf183fc`
 ([runs/c22_t31_t32_uncertainty.rst](runs/c22_t31_t32_uncertainty.rst)):
 
-- `er_channel` (run c22): SIGNOFF PASS, 27 checks, in `make -k -j3 signoff`
-  on `746568b` and again on `7656f51`, with the figures of c21. Later
-  commits reran its hold ECO, which wrote the same database each time.
-- `blansko_er` (run t32, commit `bf183fc`): SIGNOFF PASS, 29 checks, from
-  `signoff run signoff/blansko_er.toml -j 8 --record` after
-  `make finish-blansko_er`. Beside it, `make -k -j2` ran every other
-  target of `make signoff` (rate switch GLS and its failing case, flat
-  timing, clock report, layout figures, the tests of those scripts, the
-  scan shift simulations and their failing case, the reset simulation,
-  the clock uncertainty checks and their failing case, and the floorplan
-  and scan checks with their failing cases); all passed. No single
-  `make signoff` ran on `bf183fc`.
+- One `make -k -j3 signoff` on `03fa1f0`, with the layouts of `bf183fc`
+  up to date, exited 0 in 2,615 s: SIGNOFF PASS for the partition (c22, 27
+  checks) and the top (t32, 29 checks), and every script of our own that it
+  ran passed. Flat timing, the clock report and the layout figures were up
+  to date from `make -k -j2` on `bf183fc`, on the same databases, where they
+  passed.
+- `er_channel` (run c22) has the sign-off figures of c21; commits after
+  `746568b` reran its hold ECO, which wrote the same database each time.
+- `blansko_er` (run t32) also gave SIGNOFF PASS in a `signoff run` of its
+  own on `bf183fc`, with the same figures.
 - The top's shift constraints give the registers behind the partitions'
   `rxf_*` outputs scan_clk's 3% setup uncertainty beside their 28 ps of
   hold uncertainty; before `746568b` those pins had none for setup in
@@ -62,8 +60,9 @@ clock figures come from our own scripts (`make flat-timing clock-report`) on
 both levels' netlists and SPEFs. Figures at the top rest on the SRAM's
 typical-only model and are estimates. c22 and t32 are the layouts named
 under *Status*; the bench figures come from c22's sign-off in
-`make -k -j3 signoff` on `7656f51`, on the RTL of `746c87d`, and the flat
-timing, clock and layout figures from `make -k -j2` on `bf183fc`.
+`make -k -j3 signoff` on `7656f51`, on the RTL of `746c87d` (the run on
+`03fa1f0` gave the same), and the flat timing, clock and layout figures
+from `make -k -j2` on `bf183fc`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
